@@ -1,0 +1,293 @@
+.. ============================================================
+.. plan.rst
+.. Implementation plan: function, pipeline, floorplan, clocking
+.. ============================================================
+
+==========================================
+Vetluga-SSIM scene generator: plan
+==========================================
+
+1. Design
+=========
+
+The scene generator of the altimeter test set works one burst at a time.
+It maps each cell of an elevation map to a delay bin, one of 32 Doppler
+beams and a cross-track phase, and accumulates the cell's complex return
+for two receive channels. It then inverse-transforms each beam's 64 delay
+bins into deramped samples for the playback engine. The block is closed on
+IHP SG13G2 at 115 MHz.
+
+The design has two levels. ``ssim_top`` holds the register port, the burst
+sequencer, the double-buffered tile store, two geometry lanes, the beam
+router and the echo collector. The partition ``ssim_part`` is hardened once
+and placed four times (``u_part0`` to ``u_part3``). Partition p owns the
+eight beams b with b mod 4 = p, so neighbouring beams always lie in
+different partitions.
+
+The ports, registers and the exact arithmetic are given in the interface
+document (``doc/interface.rst``). This document gives the structure,
+timing budgets, memories, floorplan and clocking.
+
+2. Targets
+==========
+
+The targets of the specification are listed below.
+
+============================== =============================================
+Item                           Target
+============================== =============================================
+clk_core                       115 MHz (8.695 ns) at slow, 1.08 V, 125 C;
+                               hold also at the fast corner
+Uncertainty                    setup 0.25 ns, hold 50 ps
+clk_reg                        20 MHz, asynchronous to clk_core
+Modes                          functional; scan shift at 25 MHz
+Port budgets                   tile stream 3.5 ns, echo stream 4.0 ns,
+                               register port 22 ns, each way
+Burst                          16,384 cells to the last echo word in at
+                               most 13,500 cycles without contention
+Update latency                 at most 8 cycles, partition port to write
+Partition start utilization    52%
+Outline                        rectangle of about 1.8:1, fixed at RTL freeze
+Channels between partitions    no wider than 40 um
+Signal layers                  Metal1 to Metal5 at both levels
+Static IR drop                 3% per rail, shared 2.0% partition and
+                               1.0% top
+============================== =============================================
+
+3. Units
+========
+
+The units and the specification's size estimates are listed below. The
+measured counts are kept in the run records (``runs/``).
+
+======= ========================== ===================================== ===========
+Level   Unit                       Contents                              Cells (est.)
+======= ========================== ===================================== ===========
+top     register port              clk_reg handshake, register file      2,000
+top     burst sequencer            phases, burst queue                   800
+top     tile store                 4 single-port 512x32 SRAMs, loader,   600
+                                   reader
+top     geometry lane (x2)         delay, beam and phase polynomials     2 x 3,000
+top     beam router                2:1 arbiters, skid registers          1,200
+top     echo collector             credit-based reads, output FIFO       1,500
+part    cell input                 port register, bank decode, hazards   1,000
+part    phase lookup and rotation  quarter-wave tables, 4 multipliers    7,000
+part    accumulator (x2)           bank select, forwarding, add          2 x 1,200
+part    transform                  address generator, twiddle table,     5,500
+                                   butterfly with 4 multipliers
+part    readout and clear          readout port, clear-on-read, sweep    800
+======= ========================== ===================================== ===========
+
+The sizing parameter ``GEOMETRY_LANES`` is 2. One lane would double the
+accumulation time to 16,384 cycles and break the burst bound, so only two
+lanes are built.
+
+4. Memories
+===========
+
+The two-port 512x32 macro has been withdrawn from the memory release. Each
+partition holds each channel's 512 words in two two-port 256x32 banks
+instead, sixteen banks in all, at the same update latency.
+
+=============================== ======= ======== ==================== ===========
+Macro                           Count   Level    Size (um)            Use
+=============================== ======= ======== ==================== ===========
+RM_IHPSG13_1P_512x32_c2_bm_bist 4       top      416.64 x 191.34      tile store
+RM_IHPSG13_2P_256x32_c2_bm_bist 4 x 4   part     702.83 x 136.97      accumulators
+=============================== ======= ======== ==================== ===========
+
+The memory list is built by ``scripts/memory_list.py`` from the installed
+kit, with the withdrawn shape left out, and the flow takes its views only
+from that list. ``scripts/check_withdrawn.sh`` fails if any netlist or view
+of either level names the withdrawn shape.
+
+The bank of bin b is the parity of its six bits, and the word address is
+``{local beam, b[5:1]}``. The two operands of every radix-2 butterfly differ
+in one bit of the bin, so they always lie in different banks, and one
+butterfly per cycle reads both banks of a channel on port A and writes both
+on port B. The readout reads the same bin of both channels, which lie in
+different banks (channel c uses banks 2c and 2c+1).
+
+5. Pipeline
+===========
+
+5.1 Front end
+-------------
+
+The tile store has two buffers of two single-port SRAMs, one for the even
+and one for the odd cells of a tile. A stream beat writes its two cells at
+the same word of both SRAMs of the free buffer. The two lanes read two
+cells per cycle from the full buffer: lane 0 takes the even groups of G
+rows and lane 1 the odd groups, and lane 1 reads its cells with the lowest
+index bit inverted, so in every cycle the lanes read different SRAMs. Each
+SRAM output goes straight into a register, because the single-port macro's
+clock-to-output is 6.45 ns at the slow corner.
+
+The lanes evaluate the polynomials in a fixed pipeline and stay in lock
+step. When both lanes' cells of a cycle go to one partition, the router
+sends one and parks the other in a one-entry skid register, and the whole
+front end stalls for that cycle. The router's outputs are registered at the
+router and again beside each partition, because a route crosses up to 1 mm
+of the spine.
+
+5.2 Partition accumulation
+--------------------------
+
+Edge n is the nth rising edge after the cell is captured in the partition's
+port register. The update pipeline is given below.
+
+====== ======================================================================
+Edge   Action
+====== ======================================================================
+0      cell in the port register (beam, bin, two phase indices, amplitude)
+1      sine table outputs, bank and word address, hazard flags registered
+2      bank read on port A; first multiplier stage registered
+3      read data captured; rotated return registered
+4      bank select, forwarding and complex add into the sum register
+5      sum written through port B
+====== ======================================================================
+
+The latency is 5 cycles against a limit of 8. A cell at edge 4 can meet up
+to three older updates of its word that its read did not see: the sum
+register, and two write-delay registers, youngest first. The oldest covers
+a read and a write of one word on the same edge, which the kit model
+answers with old data and silicon leaves undefined. Hazard compares are
+made a cycle early, so the add cycle holds only the bank select, a
+forwarding mux with a registered select and the adder.
+
+5.3 Transform and readout
+-------------------------
+
+The transform is decimation in frequency with natural-order input, halving
+at each stage and bit-reversed output. Stages run in stage-major order over
+the 16 transforms of a partition (eight beams by two channels, beam-major),
+so a stage never reads a word that the previous stage has not written: the
+same transform comes round again 480 butterflies later.
+
+Because the last stage also runs beam by beam, each local beam is finished
+64 butterflies after the previous one. The partition reports the number of
+finished beams, and the collector starts the readout of a beam as soon as
+its partition has finished it. A readout read takes the bank slot and
+pauses that partition's butterflies for the cycle. Its zero write behind
+the read uses the same read-to-write distance as the butterfly, so every
+bank slot has a single owner.
+
+The collector issues a read only against a reserved entry of its output
+FIFO, and read data returns with a valid and no ready. The FIFO holds the
+round trip plus one word, so the readout runs at one word per cycle while
+``echo_ready`` is high.
+
+6. Burst budget
+===============
+
+The burst bound counts clk_core cycles with the tile source always valid,
+the echo sink always ready and no contention. The budget is given below.
+
+======================================================== ==========
+Phase                                                    Cycles
+======================================================== ==========
+accumulate 16,384 cells, two per cycle                   8,192
+tile switches, at most one idle cycle each               15
+drain lanes, router and partition pipeline               24
+transform stages 0 to 4: 16 x 5 x 32 butterflies         2,560
+last stage of the first beam, and pipeline drain         72
+readout: 32 beams x 64 samples, one word per cycle       2,048
+readout latency and phase changes                        20
+total from the start of accumulation                     12,931
+first tile load, for a burst that starts from idle       512
+total from the first tile beat of a burst from idle      13,443
+======================================================== ==========
+
+Between two bursts in a sustained run, the next burst's first two tiles
+load during the previous burst's transform and readout, so the time from
+one last echo word to the next is the 12,931-cycle figure, 569 cycles
+inside the bound. A burst from idle cannot preload, and its 13,443 cycles
+leave 57. Without the beam-by-beam readout of section 5.3 the readout
+would wait for the whole last stage (512 butterflies instead of 64), and a
+burst from idle would take 13,891 cycles.
+
+During the readout a partition is read for 64 cycles out of every 256 and
+has the other 192 cycles to finish its next beam, which needs 64, so the
+readout never waits for the transform after the first beam.
+
+7. Clocks, resets and modes
+===========================
+
+The clocks and resets are listed below.
+
+============== =========== ========== ============================================
+Name           Period      Edge       Notes
+============== =========== ========== ============================================
+clk_core       8.695 ns    west       setup uncertainty 0.25 ns, hold 0.05 ns
+clk_reg        50 ns       west       asynchronous to clk_core
+rst_core_n     --          west       synchronized in clk_core
+rst_reg_n      --          west       synchronized in clk_reg
+============== =========== ========== ============================================
+
+Two modes are timed. In ``func`` the clocks run at their periods with
+``scan_en`` and ``test_mode`` at 0. In ``shift`` both clocks run at 40 ns
+with ``scan_en`` and ``test_mode`` at 1. Every clock gate's test enable is
+``scan_en``. Each domain's flip-flops form their own chains, and no chain
+ends on a synchronizer's first stage. Under ``test_mode`` each reset
+synchronizer's output follows its reset pin.
+
+The register port is crossed by a four-phase handshake with two-stage
+synchronizers both ways. Address, write data and read data are held stable
+by the side that drives them for the whole handshake, and their holding
+registers have no reset. Each side receives a synchronized copy of the
+other side's reset, asserted and released on its own clock, and uses it as
+a synchronous clear of its half of the handshake. An asynchronous clear
+there would drop a write strobe inside the setup window of the register
+file, or drop ``reg_ack`` at any point of the ``clk_reg`` cycle.
+
+The minimum reset length is 150 ns. A reset held that long spans at least
+two rising edges of ``clk_reg``, so the other domain's two-stage
+synchronizer always captures it.
+
+8. Floorplan
+============
+
+8.1 Partition
+-------------
+
+The partition is about 1,500 x 640 um. Two banks sit along the north edge
+(R0, pins facing south) and two along the south edge (MX, pins facing
+north), channel 0 in the west half and channel 1 in the east half, so the
+two banks of a channel face each other across a logic band with their bits
+aligned. The band's height is set from the synthesized area for a start
+utilization of 52%. The butterfly sits in the middle of the band, and the
+ports lie on the east edge at the band. The power grid uses Metal5 and
+TopMetal1, with Metal5 straps crossing the banks' Metal4 supply pins, and
+the partition's supply pins are on TopMetal1.
+
+8.2 Top
+-------
+
+The partitions stand in two rows of two. The west pair is placed R0 and the
+east pair MY, so every port edge faces a central spine about 300 um wide.
+The channel between the rows is 40 um and carries no logic. The spine holds
+the two lanes and the router's arbiters, and the router's output registers
+and the collector's input registers sit beside each partition's port. A
+south region about 500 um high holds the tile-store SRAMs (pins facing
+north) on either side of the stream pins, with the tile store logic,
+sequencer, collector FIFO and register port between them. The register
+port, clocks, resets and test ports enter at the west end of the south
+region. The top grid is Metal5, TopMetal1 and TopMetal2 and reaches the
+partitions on TopMetal2.
+
+Both 64-bit streams leave on the south edge, west to east in the stream
+interface block's order: ``tile_valid``, ``tile_ready``, ``tile_last``,
+``tile_data[0]`` to ``[63]``, ``echo_data[0]`` to ``[63]``, ``echo_last``,
+``echo_valid``, ``echo_ready``.
+
+9. Risks
+========
+
+The accumulator loop is the critical path of the partition. The rebank
+adds a bank select and a second forwarding source to it, and its macros
+block Metal1 to Metal4 with all pins on one edge. At the top, the beam
+router fans both lanes out to four partitions across the spine, and both
+streams, held to the south edge, pull the tile store and collector away
+from the partitions. The single-port SRAM read (6.45 ns at slow) leaves
+about 1.3 ns after uncertainty, derates and scan setup, so its read
+registers are placed at the macro pins.
