@@ -1,0 +1,79 @@
+{
+  "top": "ssim_part",
+  "files": [
+    "rtl/ssim_accumulator.sv",
+    "rtl/ssim_bank_ports.sv",
+    "rtl/ssim_butterfly.sv",
+    "rtl/ssim_cell_input.sv",
+    "rtl/ssim_clock_gate.sv",
+    "rtl/ssim_part.sv",
+    "rtl/ssim_readout.sv",
+    "rtl/ssim_rotator.sv",
+    "rtl/ssim_sine_rom.sv",
+    "rtl/ssim_sram_dp256x32.sv",
+    "rtl/ssim_transform.sv",
+    "rtl/ssim_twiddle_rom.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "ssim_tb",
+    "files": [
+      "rtl/ssim_beam_router.sv",
+      "rtl/ssim_beam_router_output.sv",
+      "rtl/ssim_echo_collector.sv",
+      "rtl/ssim_geometry_lane.sv",
+      "rtl/ssim_reg_bridge_core.sv",
+      "rtl/ssim_reg_bridge_reg.sv",
+      "rtl/ssim_reg_file.sv",
+      "rtl/ssim_reset_sync.sv",
+      "rtl/ssim_sequencer.sv",
+      "rtl/ssim_setting_register.sv",
+      "rtl/ssim_sram_sp512x32.sv",
+      "rtl/ssim_sync.sv",
+      "rtl/ssim_tile_store.sv",
+      "rtl/ssim_top.sv",
+      "tb/ssim_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_part0",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/ssim_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/ssim_part/config.mk",
+    "sdc": [
+      "flow/ssim_part/ssim_part_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_burst_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
