@@ -120,12 +120,12 @@ module ssim_bank_ports (
       end
     end
 
-    port_a_single_owner : assert property (@(posedge clk) !(accumulate_read && slot_read[bank]));
-    port_b_single_owner : assert property (@(posedge clk)
+    port_a_single_owner : assert property (@(posedge clk) disable iff (!rst_n) !(accumulate_read && slot_read[bank]));
+    port_b_single_owner : assert property (@(posedge clk) disable iff (!rst_n)
       !((clear_active && accumulate_write) || (clear_active && slot_write) || (accumulate_write && slot_write)));
   end
 
-  slot_single_owner : assert property (@(posedge clk) !((|butterfly_read) && (|readout_read)));
+  slot_single_owner : assert property (@(posedge clk) disable iff (!rst_n) !((|butterfly_read) && (|readout_read)));
 
   // ============================================================
   // Read registers

@@ -266,7 +266,7 @@ module ssim_part (
   // Usage rules
   // ============================================================
 
-  no_cell_in_transform : assert property (@(posedge clk_core) !(transform_busy && cell_captured));
-  no_read_before_done : assert property (@(posedge clk_core) !(read_request && ({1'b0, read_request_beam} >= xf_beams_done)));
+  no_cell_in_transform : assert property (@(posedge clk_core) disable iff (!rst_core_n) !(transform_busy && cell_captured));
+  no_read_before_done : assert property (@(posedge clk_core) disable iff (!rst_core_n) !(read_request && ({1'b0, read_request_beam} >= xf_beams_done)));
 
 endmodule

@@ -256,7 +256,7 @@ module ssim_tile_store (
     assign lane0_read = read_issue && (read_buffer == BUFFER) && (lane0_cell[0] == PARITY);
     assign lane1_read = read_issue && (read_buffer == BUFFER) && (lane1_cell[0] == PARITY);
 
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (!rst_n)
       !(sram_write[s] && lane0_read) && !(sram_write[s] && lane1_read) && !(lane0_read && lane1_read));
   end
 

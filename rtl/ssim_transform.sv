@@ -179,6 +179,6 @@ module ssim_transform (
     end
   end
 
-  no_start_in_transform : assert property (@(posedge clk) !(start && busy));
+  no_start_in_transform : assert property (@(posedge clk) disable iff (!rst_n) !(start && busy));
 
 endmodule
