@@ -120,6 +120,10 @@ Case                                            Outcome
 ``rst_reg_n`` asserted while ``reg_ack`` high   The access was performed. ``reg_ack`` falls.
 ``rst_core_n`` asserted before ``reg_ack`` rose The request is held and performed after the
                                                 core reset ends, on the reset register file.
+                                                If ``reg_ack`` rises within the three
+                                                ``clk_reg`` cycles that the reset takes to
+                                                reach the ``clk_reg`` half, the access was
+                                                performed before the reset instead, as below.
 ``rst_core_n`` asserted while ``reg_ack`` high  The access was performed before the reset, and
                                                 the reset then cleared the register file.
                                                 ``reg_ack`` falls while ``reg_req`` may still
