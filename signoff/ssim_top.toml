@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/ssim_top/results/ihp-sg13g2/ssim_top/base/1_synth.v"
+synth = "build/ssim_top/results/ihp-sg13g2/ssim_top/base/1_2_yosys.v"
 odb   = "build/ssim_top/results/ihp-sg13g2/ssim_top/base/6_final.odb"
 gds   = "build/ssim_top/results/ihp-sg13g2/ssim_top/base/6_final.gds"
 

@@ -1,0 +1,104 @@
+# ============================================================
+# Makefile
+# Flow stages of the partition and the top level
+# ============================================================
+
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -eo pipefail -c
+MAKEFLAGS   += --no-builtin-rules --no-print-directory
+
+ROOT      := $(CURDIR)
+BUILD     := $(ROOT)/build
+PYTHON    ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+STAGE     := flow/common/stage.sh
+MEMORIES  := $(BUILD)/memories
+
+export FLOW_HOME
+
+.PHONY: memories clean
+
+# ------------------------------------------------------------
+# Memory list
+# ------------------------------------------------------------
+memories:
+	@$(STAGE) $(MEMORIES)/memories.stamp $(MEMORIES)/memories.mk scripts/memory_list.py -- \
+	  $(PYTHON) scripts/memory_list.py --out $(MEMORIES)
+	@scripts/check_withdrawn.sh $(MEMORIES)
+
+# ------------------------------------------------------------
+# Levels
+# ------------------------------------------------------------
+# part-STAGE and top-STAGE run the same stage rules for ssim_part and
+# ssim_top. The top reads the partition's abstract views.
+part-%:
+	@$(MAKE) stage-$* LEVEL=ssim_part
+
+top-synth: part-abstract
+
+top-%:
+	@$(MAKE) stage-$* LEVEL=ssim_top
+
+ifdef LEVEL
+
+CONFIG  := $(ROOT)/flow/$(LEVEL)/config.mk
+WORK    := $(BUILD)/$(LEVEL)
+RESULTS := $(WORK)/results/ihp-sg13g2/$(LEVEL)/base
+REPORTS := $(WORK)/reports/ihp-sg13g2/$(LEVEL)/base
+STAMPS  := $(WORK)/stamps
+ORFS    := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK)
+
+PART_RESULTS := $(BUILD)/ssim_part/results/ihp-sg13g2/ssim_part/base
+ssim_part_CHECK := scripts/check_floorplan.tcl
+ssim_top_CHECK  := $(wildcard scripts/check_floorplan_top.tcl)
+ssim_top_VIEWS := $(PART_RESULTS)/ssim_part.lef $(foreach corner,fast typ slow,$(PART_RESULTS)/ssim_part_$(corner).lib)
+
+# Stage keys: each stage's own inputs and the key of the stage before
+RTL_FILES      = $(shell $(PYTHON) flow/common/rtl_files.py $(LEVEL) rtl)
+SYNTH_KEYS     = $(RTL_FILES) $(CONFIG) flow/common/ihp.mk flow/common/rtl_files.py \
+                 $(wildcard flow/$(LEVEL)/*.sdc) $(MEMORIES)/memories.mk $($(LEVEL)_VIEWS)
+FLOORPLAN_KEYS = $(STAMPS)/synth $(wildcard flow/common/*.tcl flow/$(LEVEL)/*.tcl)
+GPL_KEYS       = $(STAMPS)/floorplan scripts/flow_checks.tcl
+PLACE_KEYS     = $(STAMPS)/gpl $($(LEVEL)_CHECK)
+ABSTRACT_KEYS  = $(STAMPS)/place
+
+.PHONY: stage-synth stage-floorplan stage-gpl stage-place stage-abstract
+
+# ORFS's own rules compare dates, which a fresh checkout renews: its do-
+# targets run a step without looking at them.
+stage-synth: memories
+	@$(STAGE) $(STAMPS)/synth $(RESULTS)/1_synth.odb $(SYNTH_KEYS) -- \
+	  bash -c 'rm -f $(RESULTS)/clock_period.txt && \
+	           $(ORFS) $(RESULTS)/clock_period.txt do-yosys-canonicalize do-yosys do-1_synth && \
+	           scripts/check_withdrawn.sh $(WORK)'
+
+stage-floorplan: stage-synth
+	@$(STAGE) $(STAMPS)/floorplan $(RESULTS)/2_floorplan.odb $(FLOORPLAN_KEYS) -- \
+	  $(ORFS) do-floorplan
+
+stage-gpl: stage-floorplan
+	@$(STAGE) $(STAMPS)/gpl $(RESULTS)/3_3_place_gp.odb $(GPL_KEYS) -- \
+	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+stage-place: stage-gpl
+	@$(STAGE) $(STAMPS)/place $(RESULTS)/3_place.odb $(PLACE_KEYS) -- \
+	  bash -c '$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
+	           $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/place_report.tcl RUN_LOG_NAME_STEM=3_place_report && \
+	           $(if $($(LEVEL)_CHECK),$(ORFS) run RUN_SCRIPT=$(ROOT)/$($(LEVEL)_CHECK) RUN_LOG_NAME_STEM=3_check_floorplan &&) \
+	           scripts/check_withdrawn.sh $(WORK)'
+
+# One session a corner: with several corners loaded, each view gets the
+# slow corner's clock-to-output.
+stage-abstract: stage-place
+	@$(STAGE) $(STAMPS)/abstract $(RESULTS)/$(LEVEL)_slow.lib $(ABSTRACT_KEYS) -- \
+	  bash -c 'for corner in fast typ slow; do \
+	             $(ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner || exit 1; \
+	           done'
+
+endif
+
+# ------------------------------------------------------------
+# Clean
+# ------------------------------------------------------------
+clean:
+	rm -rf $(MEMORIES) $(BUILD)/ssim_part $(BUILD)/ssim_top
