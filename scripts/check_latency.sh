@@ -12,6 +12,7 @@ out=$root/build/latency
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$out"
+rm -f "$out/latency.vvp"
 
 # Icarus skips the concurrent assertions and the cell timing paths it cannot model
 iverilog -g2012 -gsupported-assertions -s ssim_part_latency_tb -o "$out/latency.vvp" \
