@@ -74,7 +74,8 @@
       "+test=tile_last",
       "+test=registers",
       "+test=saturate",
-      "+test=range"
+      "+test=range",
+      "+test=reset_no_clock"
     ]
   },
   "spec": "doc/interface.rst",

@@ -26,3 +26,30 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched in the layout; the RTL ties scan_out low"
+
+# Hardened partition, placed four times
+[[macro]]
+name = "ssim_part"
+lef  = "build/ssim_part/results/ihp-sg13g2/ssim_part/base/ssim_part.lef"
+gds  = "build/ssim_part/results/ihp-sg13g2/ssim_part/base/6_final.gds"
+lib  = { slow = "build/ssim_part/results/ihp-sg13g2/ssim_part/base/ssim_part_slow.lib", typical = "build/ssim_part/results/ihp-sg13g2/ssim_part/base/ssim_part_typ.lib", fast = "build/ssim_part/results/ihp-sg13g2/ssim_part/base/ssim_part_fast.lib" }
+
+# Drivers and loads of every port
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan ports in the functional mode, where they carry no function
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Shift mode: the tester's budgets are no easier than the tile stream's
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.5]

@@ -100,8 +100,11 @@ module ssim_tb;
   // Clocks
   // ============================================================
 
-  real core_half_ns = 4.3475;
+  real core_half_ns       = 4.3475;
+  bit  core_clock_stopped = 1'b0;
+  bit  reg_clock_stopped  = 1'b0;
 
+  // A stopped clock holds its level and restarts on its own grid
   initial begin
     real period_ns;
     period_ns = 8.695;
@@ -110,7 +113,7 @@ module ssim_tb;
     end
     forever begin
       #(core_half_ns);
-      clk_core = ~clk_core;
+      if (!core_clock_stopped) clk_core = ~clk_core;
     end
   end
 
@@ -120,7 +123,7 @@ module ssim_tb;
     #(REG_PHASE_NS);
     forever begin
       #(REG_HALF_NS);
-      clk_reg = ~clk_reg;
+      if (!reg_clock_stopped) clk_reg = ~clk_reg;
     end
   end
 
@@ -285,6 +288,7 @@ module ssim_tb;
   int     echo_word        = 0;
   int     echo_gap         = 0;
   int     echo_stall_left  = 0;
+  bit     echo_hold        = 1'b0;
   longint bursts_done      = 0;
   longint bursts_since_reset = 0;
   longint last_word_cycle [$];
@@ -331,7 +335,9 @@ module ssim_tb;
     end
 
     // Sink readiness
-    if (echo_gap == 0) begin
+    if (echo_hold) begin
+      echo_ready <= 1'b0;
+    end else if (echo_gap == 0) begin
       echo_ready <= 1'b1;
     end else if (echo_stall_left > 0) begin
       echo_stall_left = echo_stall_left - 1;
@@ -365,8 +371,10 @@ module ssim_tb;
   int     core_low_edges  = 0;
   int     core_high_edges = 0;
   int     reg_resets      = 0;
+  longint reg_cycle       = 0;
 
   always @(posedge clk_reg) begin
+    reg_cycle++;
     if (checks_armed) begin
       if (!rst_reg_n && reg_ack) fail("reg_ack high during register reset");
       if (core_low_edges >= 4 && reg_ack) fail("reg_ack high while the core reset is active");
@@ -1225,6 +1233,171 @@ module ssim_tb;
   endtask
 
   // ============================================================
+  // Run: reset_no_clock
+  // ============================================================
+
+  // No clock edge may reach a register between the assertion and the end
+  // of the stop, so a register that lost its reset keeps its old value. The
+  // clocks then run for three register periods before the release, which
+  // the reset synchronizers need.
+  task automatic reset_without_clocks(input bit both, input bit core_first);
+    string  stopped;
+    longint core_at_stop;
+    longint reg_at_stop;
+
+    core_clock_stopped = 1'b1;
+    reg_clock_stopped = both;
+    #0.2;
+    core_at_stop = core_cycle;
+    reg_at_stop = reg_cycle;
+    stopped = both ? "both clocks" : "clk_core";
+    $display("reset_no_clock: %s stopped at cycle %0d, tile_ready %b, echo_valid %b, echo_ready %b, reg_ack %b",
+             stopped, core_cycle, tile_ready, echo_valid, echo_ready, reg_ack);
+    if (!reg_ack) fail("bench: reg_ack not high when the reset falls");
+
+    rst_core_n = 1'b0;
+    if (both) rst_reg_n = 1'b0;
+    #(DRIVE_NS);
+    if (tile_ready) fail({"tile_ready did not fall in reset with ", stopped, " stopped"});
+    if (echo_valid) fail({"echo_valid did not fall in reset with ", stopped, " stopped"});
+    if (both && reg_ack) fail({"reg_ack did not fall in reset with ", stopped, " stopped"});
+
+    // With clk_reg running, the reset reaches reg_ack through the register
+    // half's synchronizer, as in the reset monitor
+    fork
+      #(RESET_NS - DRIVE_NS);
+      if (!both) begin
+        repeat (4) @(posedge clk_reg);
+        #(DRIVE_NS);
+        if (reg_ack) fail("reg_ack high four clk_reg edges into the core reset with clk_core stopped");
+      end
+    join
+    if (tile_ready) fail({"tile_ready high at the end of the reset with ", stopped, " stopped"});
+    if (echo_valid) fail({"echo_valid high at the end of the reset with ", stopped, " stopped"});
+    if (reg_ack) fail({"reg_ack high at the end of the reset with ", stopped, " stopped"});
+    if (core_cycle != core_at_stop) fail("bench: clk_core ran while stopped");
+    if (both && reg_cycle != reg_at_stop) fail("bench: clk_reg ran while stopped");
+
+    // Restart, then three full register periods still in reset
+    core_clock_stopped = 1'b0;
+    reg_clock_stopped = 1'b0;
+    @(posedge clk_reg);
+    repeat (3) @(posedge clk_reg);
+    #7.3;
+    if (!both) begin
+      rst_core_n = 1'b1;
+    end else if (core_first) begin
+      rst_core_n = 1'b1;
+      #11.3;
+      rst_reg_n = 1'b1;
+    end else begin
+      rst_reg_n = 1'b1;
+      #11.3;
+      rst_core_n = 1'b1;
+    end
+  endtask
+
+  // A read of DELAY_BASE is in reg_ack when the reset falls. The
+  // controller holds reg_req until it sees reg_ack low, so that only the
+  // reset can lower reg_ack; its own reset drops reg_req at once.
+  task automatic reset_in_read(input bit both, input bit core_first);
+    logic [39:0] line;
+
+    line = setting_memory[1];
+    @(posedge clk_reg);
+    #(DRIVE_NS);
+    reg_write = 1'b0;
+    reg_addr = line[39:32];
+    reg_wdata = 32'd0;
+    reg_req = 1'b1;
+    reading = 1'b1;
+    @(posedge reg_ack);
+    #(DRIVE_NS);
+    check_equal("read acknowledged before the reset", reg_rdata, line[31:0]);
+    fork
+      reset_without_clocks(both, core_first);
+      begin
+        wait (!reg_ack);
+        @(posedge clk_reg);
+        #(DRIVE_NS);
+        reg_req = 1'b0;
+        reading = 1'b0;
+      end
+    join
+  endtask
+
+  // The block as after a clean reset: the clear restarts, registers at 0,
+  // no echo word, the tile port closed while the source still offers the
+  // abandoned burst
+  task automatic check_clean_after_reset();
+    int phase;
+    int outstanding;
+
+    echo_hold = 1'b0;
+    echo_gap = 0;
+    read_status(phase, outstanding);
+    if (access_ack_cycle - core_release_cycle < CLEAR_MIN) check_equal("STATUS.PHASE in the clear", phase, 1);
+    check_equal("STATUS.OUTSTANDING after the reset", outstanding, 0);
+    check_reset_values();
+    check_port_closed(400);
+    read_status(phase, outstanding);
+    check_equal("STATUS.PHASE after the clear", phase, 0);
+    if (source_slots.size() == 0 || !tile_valid) fail("bench: no beat offered after the reset");
+    source_slots.delete();
+    source_beat = 0;
+  endtask
+
+  task automatic run_reset_no_clock();
+    int          phase;
+    int          outstanding;
+    longint      target;
+    logic [31:0] errors_bits;
+
+    watchdog_cycles = 140000;
+    load_workload_slot(0, 0);
+    errors_bits = expected_saturated(0) ? SATURATED_BIT : 32'd0;
+    power_on();
+    source_enable = 1'b1;
+
+    // Rounds: accumulation then readout, first with clk_core alone stopped,
+    // then with both clocks stopped and both resets asserted
+    for (int round = 0; round < 4; round++) begin
+      bit both;
+      bit readout;
+      both = round >= 2;
+      readout = round[0];
+
+      write_settings(0);
+      queue_burst(0);
+      start_burst();
+      if (!readout) begin
+        // Mid-tile, with the source streaming and cells in the lanes
+        wait (beats_taken >= 5 * TILE_BEATS + 301);
+        read_status(phase, outstanding);
+        check_equal("STATUS.PHASE before the reset in accumulation", phase, 2);
+      end else begin
+        // Readout of one burst with the next loading, words held by the sink
+        queue_burst(0);
+        start_burst();
+        wait (expect_slots.size() == 2 && echo_word >= 1000);
+        echo_hold = 1'b1;
+        wait_core_cycles(40);
+        if (!echo_valid || echo_ready) fail("bench: no echo word held before the reset in readout");
+      end
+      reset_in_read(both, round == 3);
+      check_clean_after_reset();
+
+      // A full clean burst from tile 0
+      write_settings(0);
+      queue_burst(0);
+      target = bursts_done + 1;
+      start_burst();
+      wait_bursts(target);
+      finish_burst_checks(1, expected_contention(0), errors_bits);
+    end
+  endtask
+
+  // ============================================================
   // Main
   // ============================================================
 
@@ -1244,6 +1417,7 @@ module ssim_tb;
       "registers":            run_registers();
       "saturate":             run_single("saturate");
       "range":                run_single("range");
+      "reset_no_clock":       run_reset_no_clock();
       default: begin
         $display("BENCH FAIL: unknown run %s", test_name);
         $finish;
