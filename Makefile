@@ -60,9 +60,16 @@ SYNTH_KEYS     = $(RTL_FILES) $(CONFIG) flow/common/ihp.mk flow/common/rtl_files
 FLOORPLAN_KEYS = $(STAMPS)/synth $(wildcard flow/common/*.tcl flow/$(LEVEL)/*.tcl)
 GPL_KEYS       = $(STAMPS)/floorplan scripts/flow_checks.tcl
 PLACE_KEYS     = $(STAMPS)/gpl $($(LEVEL)_CHECK)
-ABSTRACT_KEYS  = $(STAMPS)/place
+CTS_KEYS       = $(STAMPS)/place
+ROUTE_KEYS     = $(STAMPS)/cts
+FINAL_KEYS     = $(STAMPS)/route
 
-.PHONY: stage-synth stage-floorplan stage-gpl stage-place stage-abstract
+# Views come from the routed database once the final stage has run
+ABSTRACT_FROM   = $(if $(wildcard $(STAMPS)/final),final,place)
+ABSTRACT_SOURCE = $(if $(wildcard $(STAMPS)/final),6_final,3_place)
+ABSTRACT_KEYS   = $(STAMPS)/$(ABSTRACT_FROM)
+
+.PHONY: stage-synth stage-floorplan stage-gpl stage-place stage-cts stage-route stage-final stage-abstract
 
 # ORFS's own rules compare dates, which a fresh checkout renews: its do-
 # targets run a step without looking at them.
@@ -87,12 +94,33 @@ stage-place: stage-gpl
 	           $(if $($(LEVEL)_CHECK),$(ORFS) run RUN_SCRIPT=$(ROOT)/$($(LEVEL)_CHECK) RUN_LOG_NAME_STEM=3_check_floorplan &&) \
 	           scripts/check_withdrawn.sh $(WORK)'
 
+stage-cts: stage-place
+	@$(STAGE) $(STAMPS)/cts $(RESULTS)/4_cts.odb $(CTS_KEYS) -- \
+	  $(ORFS) do-cts
+
+stage-route: stage-cts
+	@$(STAGE) $(STAMPS)/route $(RESULTS)/5_route.odb $(ROUTE_KEYS) -- \
+	  $(ORFS) do-route
+
+stage-final: stage-route
+	@$(STAGE) $(STAMPS)/final $(RESULTS)/6_final.gds $(FINAL_KEYS) -- \
+	  bash -c '$(ORFS) do-finish && \
+	           $(ORFS) do-gds && \
+	           $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/final_report.tcl RUN_LOG_NAME_STEM=6_final_report && \
+	           scripts/check_withdrawn.sh $(WORK)'
+
 # One session a corner: with several corners loaded, each view gets the
-# slow corner's clock-to-output.
+# slow corner's clock-to-output. The views are timed without the SDC's
+# driving cells, which write_timing_model would count into every arc.
 stage-abstract: stage-place
 	@$(STAGE) $(STAMPS)/abstract $(RESULTS)/$(LEVEL)_slow.lib $(ABSTRACT_KEYS) -- \
-	  bash -c 'for corner in fast typ slow; do \
-	             $(ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner || exit 1; \
+	  bash -c 'sed "/^set_driving_cell /d" $(RESULTS)/$(ABSTRACT_SOURCE).sdc > $(RESULTS)/$(ABSTRACT_SOURCE)_abstract.sdc && \
+	           ln -sf $(ABSTRACT_SOURCE).odb $(RESULTS)/$(ABSTRACT_SOURCE)_abstract.odb && \
+	           if [[ -f $(RESULTS)/$(ABSTRACT_SOURCE).spef ]]; then \
+	             ln -sf $(ABSTRACT_SOURCE).spef $(RESULTS)/$(ABSTRACT_SOURCE)_abstract.spef; \
+	           fi && \
+	           for corner in fast typ slow; do \
+	             $(ORFS) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)_abstract CORNERS=$$corner || exit 1; \
 	           done'
 
 endif

@@ -46,3 +46,10 @@ reason = "scan chains are stitched in the layout; the RTL ties scan_out low"
 # also builds the tile store
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# Every clock gate opens on scan_en alone, and the partition holds no
+# reset synchronizer for test_mode to bypass
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition's clock gates open on scan_en alone and it holds no reset synchronizer"

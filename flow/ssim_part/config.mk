@@ -22,11 +22,12 @@ include $(PROJECT_ROOT)/flow/common/ihp.mk
 # Synthesis
 # ------------------------------------------------------------
 export VERILOG_FILES          ?= $(shell python3 $(FLOW_COMMON)/rtl_files.py ssim_part $(PROJECT_ROOT)/rtl)
-export SDC_FILE                = $(PART_FLOW)/ssim_part_func.sdc
+export SDC_FILE                = $(PART_FLOW)/ssim_part_flow.sdc
+export PART_FLOW_DIR           = $(PART_FLOW)
 export ABC_CLOCK_PERIOD_IN_PS  = 8695
 
-# The checks after global placement read the committed SDC, which ORFS
-# no longer names by then
+# The checks after global placement and the repair after the clock tree
+# read the committed SDC, which ORFS no longer names by then
 export FLOW_CHECK_SDC = $(SDC_FILE)
 
 # ------------------------------------------------------------
@@ -54,7 +55,35 @@ export PDN_TCL             = $(PART_FLOW)/pdn.tcl
 # ------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------
-export PLACE_DENSITY         = 0.62
-export PRE_IO_PLACEMENT_TCL  = $(PART_FLOW)/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/scripts/flow_checks.tcl
-export POST_RESIZE_TCL       = $(FLOW_COMMON)/place_repair.tcl
+export PLACE_DENSITY                 = 0.62
+export PRE_IO_PLACEMENT_TCL          = $(PART_FLOW)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(PROJECT_ROOT)/scripts/flow_checks.tcl
+export POST_RESIZE_TCL               = $(FLOW_COMMON)/place_repair.tcl
+
+# ------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------
+# Timing is repaired in POST_CTS_TCL, after the port budgets are set
+# again against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_COMMON)/cts_repair.tcl
+export RESET_PORTS            = rst_core_n
+
+# Sign-off extracts at the kit's max and min RC (capacitance x 1.12 and
+# x 0.88), which the flow's estimates do not see: repair with margins.
+export SETUP_SLACK_MARGIN = 0.10
+export HOLD_SLACK_MARGIN  = 0.10
+export SLEW_MARGIN        = 30
+export CAP_MARGIN         = 20
+
+# ------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/global_route_layers.tcl
+
+# ------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------
+# No decap cells in the fill: they break M1.b on IHP.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
