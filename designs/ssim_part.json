@@ -53,7 +53,18 @@
     "instance": "dut.u_part0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=contention",
+      "+test=echo_gaps",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both",
+      "+test=reset_handshake_core",
+      "+test=tile_last",
+      "+test=registers",
+      "+test=saturate",
+      "+test=range",
+      "+test=reset_no_clock"
     ]
   },
   "spec": "doc/interface.rst",

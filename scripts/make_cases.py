@@ -158,6 +158,14 @@ def saturate_scene():
             line.append(record(height, rng.uniform(0, 300)))
         field.append(line)
     bright = [(40, 10, 8), (41, 20, 8), (42, 30, 40), (43, 40, 40)]
+
+    # The same spots in three beams of every partition. Raised by 2 they
+    # saturate a real part upwards, raised by 18 downwards, and as they are
+    # the imaginary parts both ways, so each partition's butterfly limits
+    # every component in both directions.
+    for beam in range(12):
+        offset = (2, 18, 0)[beam // 4]
+        bright += [(row - 40 + 4 * beam, column, height + offset) for row, column, height in bright[:4]]
     for row, column, height in bright:
         field[row][column] = record(height, 45000)
     return to_records(field)
