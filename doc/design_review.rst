@@ -75,6 +75,17 @@ S5   A cell beyond bin 63 or beam 31 lands in     medium   Such a cell is not ac
      bin 0 or beam 0 by truncation.                          keeps the sum's high bits to detect it.
 ==== ============================================ ======== ============================================ ===============================
 
+The first synthesis and placement gave one more case, listed below.
+
+==== ============================================ ======== ============================================ ===============================
+ID   Failing case                                 Severity Fix                                          Covered by
+==== ============================================ ======== ============================================ ===============================
+P1   The lanes synthesize to 11,851 cells each    medium   The lanes sit in the upper south region;     ``runs/ssim_top_place.rst``
+     against 3,000 planned, and with the router              the router's arbiters stay in the spine and  (WNS -0.02 ns);
+     need about 308,000 um2, more than the spine             its output registers are anchored beside     ``scripts/check_floorplan_top.tcl``
+     holds beside the port bands.                            each partition's port.
+==== ============================================ ======== ============================================ ===============================
+
 Checked and found sound in the first round: the five-cycle update latency
 and its three forwarding sources, the parity bank mapping, the stage-major
 transform order, the bit-reversed readout, one access per memory port per

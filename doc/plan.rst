@@ -78,6 +78,19 @@ part    transform                  address generator, twiddle table,     5,500
 part    readout and clear          readout port, clear-on-read, sweep    800
 ======= ========================== ===================================== ===========
 
+The first synthesis at full size gave the counts below (ABC's buffers
+left out, scan flops and SRAMs in). The partition is 18% over its
+estimate. The top is more than twice its estimate because each lane
+evaluates its polynomials directly, with about 1,500 partial-product bits
+a cell, where the estimate assumed 3,000 cells a lane.
+
+=============== ============== ============== =======================
+Level           Estimate       Synthesized    Largest units
+=============== ============== ============== =======================
+``ssim_part``   18,000         21,279         rotation, butterfly
+``ssim_top``    13,000         30,652         lanes, 11,851 each
+=============== ============== ============== =======================
+
 The sizing parameter ``GEOMETRY_LANES`` is 2. One lane would double the
 accumulation time to 16,384 cycles and break the burst bound, so only two
 lanes are built.
@@ -255,7 +268,12 @@ The partition is about 1,500 x 640 um. Two banks sit along the north edge
 north), channel 0 in the west half and channel 1 in the east half, so the
 two banks of a channel face each other across a logic band with their bits
 aligned. The band's height is set from the synthesized area for a start
-utilization of 52%. The butterfly sits in the middle of the band, and the
+utilization of 52%. After scan replacement the cells cover 282,469 um2,
+so the core needs 282,469 / 0.52 = 543,210 um2 outside the four banks
+(385,067 um2), 928,277 um2 in all. Over the core width of 1,490.4 um, set
+by two banks side by side and a channel, that is 622.8 um, or 165 rows of
+3.78 um (623.7 um). The die is 1,500 x 631.26 um, the band between the
+bank rows is 349.76 um high, and the start utilization is 51.9%. The butterfly sits in the middle of the band, and the
 ports lie on the east edge at the band. The power grid uses Metal5 and
 TopMetal1, with Metal5 straps crossing the banks' Metal4 supply pins, and
 the partition's supply pins are on TopMetal1.
@@ -263,11 +281,17 @@ the partition's supply pins are on TopMetal1.
 8.2 Top
 -------
 
+The outline follows from the partition: the width is two partitions,
+the spine and two 20 um edges (2 x 1,500 + 300 + 40 = 3,340 um), and the
+height is two partitions, the 40 um channel, the 500 um south region and
+two edges (2 x 631.26 + 40 + 500 + 40 = 1,842.52 um), a ratio of 1.81:1.
 The partitions stand in two rows of two. The west pair is placed R0 and the
 east pair MY, so every port edge faces a central spine about 300 um wide.
 The channel between the rows is 40 um and carries no logic. The spine holds
-the two lanes and the router's arbiters, and the router's output registers
-and the collector's input registers sit beside each partition's port. A
+the router's arbiters, and the router's output registers and the
+collector's input registers sit beside each partition's port. The two
+lanes, at about 300,000 um2 with the router, do not fit in the spine and
+are placed in the upper part of the south region, below its foot. A
 south region about 500 um high holds the tile-store SRAMs (pins facing
 north) on either side of the stream pins, with the tile store logic,
 sequencer, collector FIFO and register port between them. The register

@@ -38,6 +38,16 @@ if {[info exists ::env(RESET_PORTS)]} {
 
 estimate_parasitics -placement
 
+# Long wires
+# A single gate can drive a net across the partition (a clock gate's
+# enable from the port side ran 690 um unbuffered and broke the slew
+# limit at sign-off). Nets longer than MAX_WIRE_LENGTH get repeaters.
+if {[info exists ::env(MAX_WIRE_LENGTH)]} {
+  repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) \
+    -cap_margin $::env(CAP_MARGIN)
+  estimate_parasitics -placement
+}
+
 repair_timing_helper -setup
 repair_timing_helper -hold
 

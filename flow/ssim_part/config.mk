@@ -69,6 +69,7 @@ export POST_RESIZE_TCL               = $(FLOW_COMMON)/place_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_COMMON)/cts_repair.tcl
 export RESET_PORTS            = rst_core_n
+export MAX_WIRE_LENGTH        = 400
 
 # Sign-off extracts at the kit's max and min RC (capacitance x 1.12 and
 # x 0.88), which the flow's estimates do not see: repair with margins.

@@ -1,0 +1,11 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
+ssim_part_place_scan,ssim_part,place,0.00,0.00,-0.21,,,299269,a0d4a6b with uncommitted flow changes
+ssim_part_cts_repair,ssim_part,cts,0.00,0.00,0.05,,,,a0d4a6b with uncommitted flow changes
+ssim_part_route_first,ssim_part,grt,0.00,0.00,0.05,0,,323205,a0d4a6b with uncommitted flow changes
+ssim_part_route_first,ssim_part,signoff,-0.087,-0.122,-0.023,0,0,323260,a0d4a6b with uncommitted flow changes
+ssim_part_route_margins,ssim_part,grt,-0.070,-0.097,0.10,0,,328006,a0d4a6b with uncommitted flow changes
+ssim_part_route_margins,ssim_part,signoff,-0.035,-0.035,0.021,0,0,328016,a0d4a6b with uncommitted flow changes
+ssim_part_place_first,ssim_part,place,0.00,0.00,-0.31,,,296622,fce7b53
+ssim_top_place,ssim_top,place,0.00,0.00,-0.09,,,509364,139b455 (clean checkout)
+ssim_part_route_wires,ssim_part,grt,0.00,0.00,0.10,0,,335904,c11538e with uncommitted changes to flow/common/cts_repair.tcl and flow/ssim_part/config.mk
+ssim_part_signoff_full,ssim_part,signoff,-0.020,-0.020,0.035,0,0,335925,c11538e with uncommitted changes to flow/common/cts_repair.tcl and flow/ssim_part/config.mk
