@@ -143,6 +143,7 @@ module ssim_bank_ports (
 
   ssim_clock_gate u_read_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (read_pending),
     .test_enable (scan_en),
     .gated_clock (clk_read)

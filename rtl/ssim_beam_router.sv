@@ -83,6 +83,7 @@ module ssim_beam_router (
 
   ssim_clock_gate u_skid_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (conflict),
     .test_enable (test_enable),
     .gated_clock (skid_clock)

@@ -32,6 +32,7 @@ module ssim_beam_router_output (
 
   ssim_clock_gate u_route_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (load),
     .test_enable (test_enable),
     .gated_clock (route_clock)
@@ -67,6 +68,7 @@ module ssim_beam_router_output (
 
   ssim_clock_gate u_cell_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (route_valid),
     .test_enable (test_enable),
     .gated_clock (cell_clock)

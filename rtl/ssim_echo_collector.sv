@@ -224,6 +224,7 @@ module ssim_echo_collector (
 
   ssim_clock_gate u_gate_part0_rd (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (part0_rd_valid),
     .test_enable (test_enable),
     .gated_clock (part0_rd_clock)
@@ -231,6 +232,7 @@ module ssim_echo_collector (
 
   ssim_clock_gate u_gate_part1_rd (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (part1_rd_valid),
     .test_enable (test_enable),
     .gated_clock (part1_rd_clock)
@@ -238,6 +240,7 @@ module ssim_echo_collector (
 
   ssim_clock_gate u_gate_part2_rd (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (part2_rd_valid),
     .test_enable (test_enable),
     .gated_clock (part2_rd_clock)
@@ -245,6 +248,7 @@ module ssim_echo_collector (
 
   ssim_clock_gate u_gate_part3_rd (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (part3_rd_valid),
     .test_enable (test_enable),
     .gated_clock (part3_rd_clock)
@@ -315,6 +319,7 @@ module ssim_echo_collector (
 
   ssim_clock_gate u_gate_part0_return (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (part0_rd_valid_q),
     .test_enable (test_enable),
     .gated_clock (part0_return_clock)
@@ -322,6 +327,7 @@ module ssim_echo_collector (
 
   ssim_clock_gate u_gate_part1_return (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (part1_rd_valid_q),
     .test_enable (test_enable),
     .gated_clock (part1_return_clock)
@@ -329,6 +335,7 @@ module ssim_echo_collector (
 
   ssim_clock_gate u_gate_part2_return (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (part2_rd_valid_q),
     .test_enable (test_enable),
     .gated_clock (part2_return_clock)
@@ -336,6 +343,7 @@ module ssim_echo_collector (
 
   ssim_clock_gate u_gate_part3_return (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (part3_rd_valid_q),
     .test_enable (test_enable),
     .gated_clock (part3_return_clock)
@@ -413,6 +421,7 @@ module ssim_echo_collector (
 
     ssim_clock_gate u_gate_entry (
       .clk         (clk),
+      .reset_n     (rst_n),
       .enable      (fifo_push && (write_pointer == POINTER_WIDTH'(entry))),
       .test_enable (test_enable),
       .gated_clock (entry_clock)
@@ -468,6 +477,7 @@ module ssim_echo_collector (
 
   ssim_clock_gate u_gate_output (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (output_load),
     .test_enable (test_enable),
     .gated_clock (output_clock)

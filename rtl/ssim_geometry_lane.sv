@@ -88,8 +88,10 @@ module ssim_geometry_lane (
   logic signed [23:0] height_product_high;
   logic signed [22:0] beam_row_product;
   logic signed [22:0] beam_col_product;
-  logic [15:0]        phase0_partial;
-  logic [15:0]        phase1_partial;
+  logic [15:0]        phase0_col_product;
+  logic [15:0]        phase1_col_product;
+  logic [15:0]        phase0_low_product;
+  logic [15:0]        phase1_low_product;
   logic [7:0]         phase0_high_product;
   logic [7:0]         phase1_high_product;
 
@@ -101,11 +103,12 @@ module ssim_geometry_lane (
   assign beam_row_product    = beam_row_coefficient * row_offset;
   assign beam_col_product    = beam_col_coefficient * col_offset;
 
-  // Phases wrap modulo 2^16: only the low 16 bits of each product count
-  assign phase0_partial      = phase0_base + 16'(phase0_col_coefficient * col_offset)
-                               + in_record[15:0] * phase0_height[7:0];
-  assign phase1_partial      = phase1_base + 16'(phase1_col_coefficient * col_offset)
-                               + in_record[15:0] * phase1_height[7:0];
+  // Phases wrap modulo 2^16: only the low 16 bits of each product count.
+  // The products are summed in stage 2, which has the time to spare.
+  assign phase0_col_product  = 16'(phase0_col_coefficient * col_offset);
+  assign phase1_col_product  = 16'(phase1_col_coefficient * col_offset);
+  assign phase0_low_product  = 16'(in_record[15:0] * phase0_height[7:0]);
+  assign phase1_low_product  = 16'(in_record[15:0] * phase1_height[7:0]);
   assign phase0_high_product = in_record[7:0] * phase0_height[15:8];
   assign phase1_high_product = in_record[7:0] * phase1_height[15:8];
 
@@ -117,8 +120,10 @@ module ssim_geometry_lane (
   logic signed [23:0] s1_height_product_high;
   logic signed [22:0] s1_beam_row_product;
   logic signed [22:0] s1_beam_col_product;
-  logic [15:0]        s1_phase0_partial;
-  logic [15:0]        s1_phase1_partial;
+  logic [15:0]        s1_phase0_col_product;
+  logic [15:0]        s1_phase1_col_product;
+  logic [15:0]        s1_phase0_low_product;
+  logic [15:0]        s1_phase1_low_product;
   logic [7:0]         s1_phase0_high_product;
   logic [7:0]         s1_phase1_high_product;
   logic [15:0]        s1_amplitude;
@@ -126,6 +131,7 @@ module ssim_geometry_lane (
 
   ssim_clock_gate u_stage1_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (in_valid && !stall),
     .test_enable (test_enable),
     .gated_clock (s1_clock)
@@ -148,8 +154,10 @@ module ssim_geometry_lane (
       s1_height_product_high <= '0;
       s1_beam_row_product    <= '0;
       s1_beam_col_product    <= '0;
-      s1_phase0_partial      <= '0;
-      s1_phase1_partial      <= '0;
+      s1_phase0_col_product  <= '0;
+      s1_phase1_col_product  <= '0;
+      s1_phase0_low_product  <= '0;
+      s1_phase1_low_product  <= '0;
       s1_phase0_high_product <= '0;
       s1_phase1_high_product <= '0;
       s1_amplitude           <= '0;
@@ -161,8 +169,10 @@ module ssim_geometry_lane (
       s1_height_product_high <= height_product_high;
       s1_beam_row_product    <= beam_row_product;
       s1_beam_col_product    <= beam_col_product;
-      s1_phase0_partial      <= phase0_partial;
-      s1_phase1_partial      <= phase1_partial;
+      s1_phase0_col_product  <= phase0_col_product;
+      s1_phase1_col_product  <= phase1_col_product;
+      s1_phase0_low_product  <= phase0_low_product;
+      s1_phase1_low_product  <= phase1_low_product;
       s1_phase0_high_product <= phase0_high_product;
       s1_phase1_high_product <= phase1_high_product;
       s1_amplitude           <= amplitude >> scale;
@@ -170,7 +180,7 @@ module ssim_geometry_lane (
   end
 
   // ============================================================
-  // Stage 2: square terms split in halves, beam and phases complete
+  // Stage 2: square terms split in halves, beam and phase sums
   // ============================================================
 
   logic signed [7:0]  col_square_low;
@@ -202,8 +212,10 @@ module ssim_geometry_lane (
   assign col2_product_high = delay_col2_coefficient * col_square_high;
   assign row2_product_low  = delay_row2_coefficient * row_square_low;
   assign row2_product_high = delay_row2_coefficient * row_square_high;
-  assign phase0            = s1_phase0_partial + {s1_phase0_high_product, 8'd0};
-  assign phase1            = s1_phase1_partial + {s1_phase1_high_product, 8'd0};
+  assign phase0            = phase0_base + s1_phase0_col_product + s1_phase0_low_product
+                             + {s1_phase0_high_product, 8'd0};
+  assign phase1            = phase1_base + s1_phase1_col_product + s1_phase1_low_product
+                             + {s1_phase1_high_product, 8'd0};
 
   logic               s2_valid;
   logic signed [31:0] s2_delay_middle;
@@ -220,6 +232,7 @@ module ssim_geometry_lane (
 
   ssim_clock_gate u_stage2_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (s1_valid && !stall),
     .test_enable (test_enable),
     .gated_clock (s2_clock)
@@ -276,6 +289,7 @@ module ssim_geometry_lane (
 
   ssim_clock_gate u_output_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (s2_valid && !stall),
     .test_enable (test_enable),
     .gated_clock (out_clock)

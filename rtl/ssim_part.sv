@@ -91,6 +91,7 @@ module ssim_part (
 
   ssim_clock_gate u_accumulate_gate (
     .clk         (clk_core),
+    .reset_n     (rst_core_n),
     .enable      (accumulate_active),
     .test_enable (scan_en),
     .gated_clock (clk_accumulate)
@@ -176,6 +177,7 @@ module ssim_part (
 
   ssim_clock_gate u_butterfly_gate (
     .clk         (clk_core),
+    .reset_n     (rst_core_n),
     .enable      (transform_busy),
     .test_enable (scan_en),
     .gated_clock (clk_butterfly)

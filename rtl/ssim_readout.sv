@@ -84,6 +84,7 @@ module ssim_readout (
 
   ssim_clock_gate u_data_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (valid_capture),
     .test_enable (scan_en),
     .gated_clock (clk_data)

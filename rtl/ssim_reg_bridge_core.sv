@@ -100,8 +100,11 @@ module ssim_reg_bridge_core (
   // it after the acknowledge has crossed.
   assign capture_read = (state == ACCESS) && !held_write;
 
+  // The gate stays shut through a core reset: the register has no reset and
+  // holds a read that was acknowledged before it.
   ssim_clock_gate u_gate_read (
     .clk         (clk_core),
+    .reset_n     (1'b1),
     .enable      (capture_read),
     .test_enable (test_enable),
     .gated_clock (read_clock)

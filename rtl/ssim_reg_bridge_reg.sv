@@ -117,8 +117,11 @@ module ssim_reg_bridge_reg (
   // Held request
   // No reset: these only change when a request is accepted and stay stable
   // until the core half has let go of it.
+  // The gate stays shut through a register reset: an access already issued
+  // to the core half completes from these registers.
   ssim_clock_gate u_gate_hold (
     .clk         (clk_reg),
+    .reset_n     (1'b1),
     .enable      (accept),
     .test_enable (test_enable),
     .gated_clock (hold_clock)
@@ -133,6 +136,7 @@ module ssim_reg_bridge_reg (
   // Read data
   ssim_clock_gate u_gate_read (
     .clk         (clk_reg),
+    .reset_n     (rst_reg_n),
     .enable      (capture_read),
     .test_enable (test_enable),
     .gated_clock (read_clock)

@@ -237,6 +237,7 @@ module ssim_reg_file (
 
   ssim_clock_gate u_gate_active (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (settings_load),
     .test_enable (test_enable),
     .gated_clock (active_clock)
@@ -334,6 +335,7 @@ module ssim_reg_file (
 
   ssim_clock_gate u_gate_burst_count (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (burst_done),
     .test_enable (test_enable),
     .gated_clock (burst_count_clock)
@@ -349,6 +351,7 @@ module ssim_reg_file (
 
   ssim_clock_gate u_gate_contention_count (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (contention),
     .test_enable (test_enable),
     .gated_clock (contention_count_clock)

@@ -18,6 +18,7 @@ module ssim_setting_register #(
 
   ssim_clock_gate u_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (write_enable),
     .test_enable (test_enable),
     .gated_clock (write_clock)

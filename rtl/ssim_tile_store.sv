@@ -49,6 +49,7 @@ module ssim_tile_store (
 
   ssim_clock_gate u_port_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (tile_ready),
     .test_enable (test_enable),
     .gated_clock (port_clock)
@@ -310,6 +311,7 @@ module ssim_tile_store (
 
   ssim_clock_gate u_access_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (read_issue),
     .test_enable (test_enable),
     .gated_clock (access_clock)
@@ -362,6 +364,7 @@ module ssim_tile_store (
 
   ssim_clock_gate u_capture0_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (capture_advance && !access_buffer),
     .test_enable (test_enable),
     .gated_clock (capture_buffer_clock[0])
@@ -369,6 +372,7 @@ module ssim_tile_store (
 
   ssim_clock_gate u_capture1_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (capture_advance && access_buffer),
     .test_enable (test_enable),
     .gated_clock (capture_buffer_clock[1])
@@ -396,6 +400,7 @@ module ssim_tile_store (
 
   ssim_clock_gate u_capture_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (capture_advance),
     .test_enable (test_enable),
     .gated_clock (capture_clock)
@@ -453,6 +458,7 @@ module ssim_tile_store (
 
   ssim_clock_gate u_lane_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (lane_advance),
     .test_enable (test_enable),
     .gated_clock (lane_clock)
