@@ -8,9 +8,9 @@ SIGNOFF_CORES ?= 8
 PART_BASE     := build/ssim_part/results/ihp-sg13g2/ssim_part/base
 TOP_BASE      := build/ssim_top/results/ihp-sg13g2/ssim_top/base
 
-.PHONY: test test-model test-function test-latency test-flow test-early
+.PHONY: test test-model test-function test-latency test-four-state test-flow test-early
 
-test: test-model test-function test-latency test-flow test-early
+test: test-model test-function test-latency test-four-state test-flow test-early
 	@echo "make test: every step passed"
 
 # ------------------------------------------------------------
@@ -31,6 +31,13 @@ test-function:
 # ------------------------------------------------------------
 test-latency:
 	scripts/check_latency.sh
+
+# ------------------------------------------------------------
+# No unknown control output through reset, both levels
+# ------------------------------------------------------------
+test-four-state:
+	scripts/four_state.sh ssim_top
+	scripts/four_state.sh ssim_part
 
 # ------------------------------------------------------------
 # Partition through placement, top through synthesis
