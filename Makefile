@@ -126,6 +126,58 @@ stage-abstract: stage-place
 endif
 
 # ------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------
+# Both levels to GDS from the committed files, the partition's views from
+# its routed database, then the sign-off command at both levels and the
+# project's own checks. Every step runs; the target fails if any failed.
+SIGNOFF_CORES ?= 8
+PART_FINAL    := $(BUILD)/ssim_part/results/ihp-sg13g2/ssim_part/base
+TOP_FINAL     := $(BUILD)/ssim_top/results/ihp-sg13g2/ssim_top/base
+SIGNOFF_STEPS := signoff-part signoff-top check-scan-part check-scan-top \
+                 check-flat check-four-state check-latency check-withdrawn
+
+.PHONY: signoff layout $(SIGNOFF_STEPS)
+
+layout:
+	@$(MAKE) part-final
+	@$(MAKE) part-abstract
+	@$(MAKE) top-final
+
+signoff: layout
+	@failed=""; \
+	 for step in $(SIGNOFF_STEPS); do \
+	   $(MAKE) $$step || failed="$$failed $$step"; \
+	 done; \
+	 if [[ -n "$$failed" ]]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	 echo "make signoff: every step passed"
+
+signoff-part:
+	signoff run signoff/ssim_part.toml -j $(SIGNOFF_CORES) --record --out build/so/part
+
+signoff-top:
+	signoff run signoff/ssim_top.toml -j $(SIGNOFF_CORES) --record --out build/so/top
+
+check-scan-part:
+	SCAN_RUN=ssim_part scripts/scan_flush.sh ssim_part 2 $(PART_FINAL)/6_final.v
+
+check-scan-top:
+	SCAN_RUN=ssim_top scripts/scan_flush.sh ssim_top 12 $(TOP_FINAL)/6_final.v $(PART_FINAL)/6_final.v
+
+check-flat:
+	scripts/flat_timing.sh --extract
+
+check-four-state:
+	scripts/four_state.sh ssim_top
+	scripts/four_state.sh ssim_part
+
+check-latency:
+	scripts/check_latency.sh
+
+check-withdrawn:
+	scripts/check_withdrawn.sh build
+
+# ------------------------------------------------------------
 # Clean
 # ------------------------------------------------------------
 clean:

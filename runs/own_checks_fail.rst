@@ -68,3 +68,22 @@ unaltered                                0    ``west channel width: 37.38 um``, 
 ``u_part0`` moved down 22.62 um          2    ``FAIL  west channel width: 60.00 um``
 ``tile_valid`` moved to the north edge   2    ``FAIL  stream pins on the south edge: tile_valid``
 ======================================== ==== =====================================================
+
+Scan shift simulation
+=====================
+
+``scripts/scan_flush.sh`` on the partition's final netlist, then on
+copies with one chain link broken::
+
+   $ scripts/scan_flush.sh ssim_part 2 build/ssim_part/.../6_final.v
+   chain  0  length   694  observed   694  mismatches     0  PASS
+   chain  1  length   694  observed   694  mismatches     0  PASS
+   scan_flush: PASS ssim_part, 2 chains
+
+=================================================== ==== ==============================================
+Copy                                                Exit Tool line
+=================================================== ==== ==============================================
+one SCD moved 10 flops upstream                     1    ``10 of 1388 scan flops on no chain``, ``FAIL ssim_part (chain coverage)``
+one flop's SCE tied low                             1    chain 0 observed 689 with 354 mismatches, ``FAIL ssim_part (shift)``
+one SCD joined to the flop's own D net              1    ``chain 0: loop at ...sum[12]...``, ``FAIL ssim_part (chain trace)``
+=================================================== ==== ==============================================
