@@ -51,7 +51,7 @@ if {[info exists ::env(MAX_WIRE_LENGTH)]} {
 repair_timing_helper -setup
 repair_timing_helper -hold
 
-detailed_placement
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement -verbose
 estimate_parasitics -placement
 

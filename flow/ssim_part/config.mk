@@ -73,7 +73,8 @@ export MAX_WIRE_LENGTH        = 400
 
 # Sign-off extracts at the kit's max and min RC (capacitance x 1.12 and
 # x 0.88), which the flow's estimates do not see: repair with margins.
-export SETUP_SLACK_MARGIN = 0.10
+# Sign-off read the sine table lookup 0.10 ns worse than the flow did.
+export SETUP_SLACK_MARGIN = 0.15
 export HOLD_SLACK_MARGIN  = 0.10
 export SLEW_MARGIN        = 30
 export CAP_MARGIN         = 20
