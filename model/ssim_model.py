@@ -186,8 +186,15 @@ def accumulate(settings, records):
 # ------------------------------------------------------------
 
 def transform(words):
+    x, limited_real, limited_imag = transform_limits(words)
+    return x, limited_real or limited_imag
+
+
+def transform_limits(words):
+    """The transform, with whether any real and any imaginary output was limited."""
     x = list(words)
-    saturated = False
+    limited_real = False
+    limited_imag = False
     for s in range(6):
         h = 32 >> s
         for g in range(1 << s):
@@ -202,10 +209,11 @@ def transform(words):
                 pi = (d_re * TWIDDLE_IMAG[m] + d_im * TWIDDLE_REAL[m]) >> 15
                 out_re = saturate16(pr)
                 out_im = saturate16(pi)
-                saturated |= out_re != pr or out_im != pi
+                limited_real |= out_re != pr
+                limited_imag |= out_im != pi
                 x[i0] = ((re0 + re1) >> 1, (im0 + im1) >> 1)
                 x[i1] = (out_re, out_im)
-    return x, saturated
+    return x, limited_real, limited_imag
 
 
 # ------------------------------------------------------------

@@ -134,6 +134,24 @@ SATURATE = model.Settings(
     phase1_base=0x0100, phase1_col=512, phase1_height=96,
     group=2, scale=0)
 
+# The same geometry with the phases turned so that the twiddles of bins 8
+# and 24 put every large word on one axis, at opposite ends: SATURATE_REAL
+# limits only real parts and SATURATE_IMAG only imaginary parts, each in
+# both directions. Channel 1 is turned half a turn from channel 0.
+SATURATE_REAL = model.Settings(
+    delay_height=1024,
+    beam_base=16384 + 128, beam_row=256,
+    phase0_base=0xC000, phase0_height=1024,
+    phase1_base=0x4000, phase1_height=1024,
+    group=2, scale=0)
+
+SATURATE_IMAG = model.Settings(
+    delay_height=1024,
+    beam_base=16384 + 128, beam_row=256,
+    phase0_base=0x0000, phase0_height=1024,
+    phase1_base=0x8000, phase1_height=1024,
+    group=2, scale=0)
+
 # Wide spreads in delay and beam: many cells fall below the window, above it,
 # or into the aliases of bins and beams that only the upper bits reject.
 RANGE = model.Settings(
@@ -169,6 +187,36 @@ def saturate_scene():
     for row, column, height in bright:
         field[row][column] = record(height, 45000)
     return to_records(field)
+
+
+def saturate_axis_scene():
+    rng = random.Random(43)
+    field = []
+    for row in range(SIZE):
+        line = []
+        for column in range(SIZE):
+            line.append(record(16 + rng.uniform(-4, 4), rng.uniform(0, 300)))
+        field.append(line)
+
+    # Every beam holds one pair of bright words half a turn apart, in bins 8
+    # and 40 for even beams and 24 and 56 for odd beams, two cells each
+    for beam in range(32):
+        low = 8 if beam % 2 == 0 else 24
+        for row, column, height in ((0, 10, low), (1, 20, low), (2, 30, low + 32), (3, 40, low + 32)):
+            field[4 * beam + row][column] = record(height, 45000)
+    return to_records(field)
+
+
+def limited_parts(settings, records):
+    """Per partition, whether any real and any imaginary transform output is limited."""
+    words = model.accumulate(settings, records)
+    parts = [[False, False] for _ in range(model.PARTITIONS)]
+    for channel in words:
+        for beam, beam_words in enumerate(channel):
+            _, limited_real, limited_imag = model.transform_limits(beam_words)
+            parts[beam % model.PARTITIONS][0] |= limited_real
+            parts[beam % model.PARTITIONS][1] |= limited_imag
+    return parts
 
 
 def range_scene():
@@ -256,6 +304,18 @@ def main():
     result = write_expected(folder, "", SATURATE, records)
     check(result.saturated, "saturate scene does not saturate")
     print(f"saturate: accumulated {result.accumulated}, largest word {largest_word(SATURATE, records):.0f}")
+
+    # One component alone limits in every partition, so the sticky bit must
+    # follow either component
+    records = saturate_axis_scene()
+    write_hex(folder / "beats_axis.hex", model.beats(records), 16)
+    for name, settings, expected in (("real", SATURATE_REAL, [True, False]), ("imag", SATURATE_IMAG, [False, True])):
+        write_registers(folder / f"regs_{name}.hex", settings)
+        result = write_expected(folder, f"_{name}", settings, records)
+        parts = limited_parts(settings, records)
+        check(all(part == expected for part in parts), f"saturate {name} scene limits {parts}")
+        check(result.contention == 0, f"saturate {name} scene contends")
+        print(f"saturate {name}: accumulated {result.accumulated}, largest word {largest_word(settings, records):.0f}")
 
     folder = CASES / "range"
     records = range_scene()

@@ -662,6 +662,38 @@ module ssim_tb;
   endtask
 
   // ============================================================
+  // Run: saturate
+  // ============================================================
+
+  // After the scene that limits both components, one scene limits only
+  // real parts and one only imaginary parts, so ERRORS.SATURATED must
+  // follow each component alone.
+  task automatic run_saturate();
+    string       parts [2] = '{"real", "imag"};
+    longint      contention;
+
+    run_single("saturate");
+    watchdog_cycles = 90000;
+    contention = expected_contention(0);
+
+    foreach (parts[i]) begin
+      load_slot(i + 1, "saturate/beats_axis.hex", {"saturate/regs_", parts[i], ".hex"},
+                {"saturate/echo_", parts[i], ".hex"}, {"saturate/expect_", parts[i], ".hex"});
+      if (!expected_saturated(i + 1)) fail({"bench: the ", parts[i], " scene does not saturate"});
+
+      write_settings(i + 1);
+      queue_burst(i + 1);
+      start_burst();
+      wait_bursts(i + 2);
+      $display("saturate: %s parts alone", parts[i]);
+      contention += expected_contention(i + 1);
+      finish_burst_checks(i + 2, contention, SATURATED_BIT);
+      reg_write_word(ERRORS, SATURATED_BIT);
+      reg_expect(ERRORS, 32'd0);
+    end
+  endtask
+
+  // ============================================================
   // Run: echo_gaps
   // ============================================================
 
@@ -1240,7 +1272,12 @@ module ssim_tb;
   // of the stop, so a register that lost its reset keeps its old value. The
   // clocks then run for three register periods before the release, which
   // the reset synchronizers need.
-  task automatic reset_without_clocks(input bit both, input bit core_first);
+  //
+  // In test mode the synchronizers follow the reset pins, so both resets are
+  // released before the clocks restart and every register leaves reset
+  // without having seen an edge in it. test_mode falls once both
+  // synchronizers have caught up, three register periods later.
+  task automatic reset_without_clocks(input bit both, input bit core_first, input bit test = 1'b0);
     string  stopped;
     longint core_at_stop;
     longint reg_at_stop;
@@ -1250,7 +1287,8 @@ module ssim_tb;
     #0.2;
     core_at_stop = core_cycle;
     reg_at_stop = reg_cycle;
-    stopped = both ? "both clocks" : "clk_core";
+    stopped = both ? (test ? "both clocks in test mode" : "both clocks") : "clk_core";
+    test_mode = test;
     $display("reset_no_clock: %s stopped at cycle %0d, tile_ready %b, echo_valid %b, echo_ready %b, reg_ack %b",
              stopped, core_cycle, tile_ready, echo_valid, echo_ready, reg_ack);
     if (!reg_ack) fail("bench: reg_ack not high when the reset falls");
@@ -1278,6 +1316,18 @@ module ssim_tb;
     if (core_cycle != core_at_stop) fail("bench: clk_core ran while stopped");
     if (both && reg_cycle != reg_at_stop) fail("bench: clk_reg ran while stopped");
 
+    if (test) begin
+      rst_core_n = 1'b1;
+      rst_reg_n = 1'b1;
+      #(DRIVE_NS);
+      core_clock_stopped = 1'b0;
+      reg_clock_stopped = 1'b0;
+      repeat (3) @(posedge clk_reg);
+      #(DRIVE_NS);
+      test_mode = 1'b0;
+      return;
+    end
+
     // Restart, then three full register periods still in reset
     core_clock_stopped = 1'b0;
     reg_clock_stopped = 1'b0;
@@ -1300,22 +1350,20 @@ module ssim_tb;
   // A read of DELAY_BASE is in reg_ack when the reset falls. The
   // controller holds reg_req until it sees reg_ack low, so that only the
   // reset can lower reg_ack; its own reset drops reg_req at once.
-  task automatic reset_in_read(input bit both, input bit core_first);
-    logic [39:0] line;
-
-    line = setting_memory[1];
+  task automatic reset_in_read(input logic [31:0] delay_base, input bit both, input bit core_first,
+                               input bit test = 1'b0);
     @(posedge clk_reg);
     #(DRIVE_NS);
     reg_write = 1'b0;
-    reg_addr = line[39:32];
+    reg_addr = DELAY_BASE;
     reg_wdata = 32'd0;
     reg_req = 1'b1;
     reading = 1'b1;
     @(posedge reg_ack);
     #(DRIVE_NS);
-    check_equal("read acknowledged before the reset", reg_rdata, line[31:0]);
+    check_equal("read acknowledged before the reset", reg_rdata, delay_base);
     fork
-      reset_without_clocks(both, core_first);
+      reset_without_clocks(both, core_first, test);
       begin
         wait (!reg_ack);
         @(posedge clk_reg);
@@ -1351,28 +1399,42 @@ module ssim_tb;
     int          phase;
     int          outstanding;
     longint      target;
+    longint      first_beat;
     logic [31:0] errors_bits;
 
-    watchdog_cycles = 140000;
+    watchdog_cycles = 170000;
     load_workload_slot(0, 0);
     errors_bits = expected_saturated(0) ? SATURATED_BIT : 32'd0;
     power_on();
     source_enable = 1'b1;
 
     // Rounds: accumulation then readout, first with clk_core alone stopped,
-    // then with both clocks stopped and both resets asserted
-    for (int round = 0; round < 4; round++) begin
+    // then with both clocks stopped and both resets asserted, and last in
+    // accumulation in test mode. The last round's settings are all 0, so
+    // every cell goes to bin 0 of beam 0 and partition 0 takes one in every
+    // cycle. The clear writes word 0 on the first edge after the release, so
+    // a read stage that kept its valid bit through the reset reads the old
+    // word on that edge and writes it back elsewhere in the clear.
+    for (int round = 0; round < 5; round++) begin
       bit both;
       bit readout;
+      bit test;
       both = round >= 2;
-      readout = round[0];
+      readout = round < 4 && round[0];
+      test = round == 4;
 
       write_settings(0);
+      if (test) begin
+        for (int i = 0; i < 15; i++) reg_write_word(setting_addresses[i], 32'd0);
+      end
+      first_beat = beats_taken;
       queue_burst(0);
       start_burst();
       if (!readout) begin
-        // Mid-tile, with the source streaming and cells in the lanes
-        wait (beats_taken >= 5 * TILE_BEATS + 301);
+        // Mid-tile, with the source streaming and cells in the lanes,
+        // counted from this burst's first beat: beats_taken still holds the
+        // clean burst of the round before
+        wait (beats_taken >= first_beat + 5 * TILE_BEATS + 301);
         read_status(phase, outstanding);
         check_equal("STATUS.PHASE before the reset in accumulation", phase, 2);
       end else begin
@@ -1384,7 +1446,7 @@ module ssim_tb;
         wait_core_cycles(40);
         if (!echo_valid || echo_ready) fail("bench: no echo word held before the reset in readout");
       end
-      reset_in_read(both, round == 3);
+      reset_in_read(test ? 32'd0 : setting_memory[1][31:0], both, round == 3, test);
       check_clean_after_reset();
 
       // A full clean burst from tile 0
@@ -1415,7 +1477,7 @@ module ssim_tb;
       "reset_handshake_core": run_reset_handshake_core();
       "tile_last":            run_tile_last();
       "registers":            run_registers();
-      "saturate":             run_single("saturate");
+      "saturate":             run_saturate();
       "range":                run_single("range");
       "reset_no_clock":       run_reset_no_clock();
       default: begin

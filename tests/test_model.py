@@ -151,6 +151,18 @@ def test_design_review_case_saturates():
         assert all(abs(math.hypot(re, im) - 32767 / 32) <= TOLERANCE for re, im in output[32:])
 
 
+def test_limits_name_the_component():
+    # The 45-degree twiddle of word pair 8 and 40 turns 32000 - j32000 onto
+    # the real axis and 32000 + j32000 onto the imaginary axis
+    for value, limits in (((32000, -32000), (True, False)), ((-32000, 32000), (True, False)),
+                          ((32000, 32000), (False, True)), ((-32000, -32000), (False, True))):
+        words = [(0, 0)] * 64
+        words[8] = value
+        words[40] = (-value[0], -value[1])
+        _, limited_real, limited_imag = model.transform_limits(words)
+        assert (limited_real, limited_imag) == limits
+
+
 # ------------------------------------------------------------
 # Geometry and accumulation
 # ------------------------------------------------------------
