@@ -52,6 +52,11 @@ PART_RESULTS := $(BUILD)/ssim_part/results/ihp-sg13g2/ssim_part/base
 ssim_part_CHECK := scripts/check_floorplan.tcl
 ssim_top_CHECK  := $(wildcard scripts/check_floorplan_top.tcl)
 ssim_top_VIEWS := $(PART_RESULTS)/ssim_part.lef $(foreach corner,fast typ slow,$(PART_RESULTS)/ssim_part_$(corner).lib)
+ssim_top_GDS   := $(PART_RESULTS)/6_final.gds
+
+# A level may give the finishing stage settings of its own
+FINAL_CONFIG := $(or $(wildcard $(ROOT)/flow/$(LEVEL)/final.mk),$(CONFIG))
+ORFS_FINAL   := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FINAL_CONFIG) WORK_HOME=$(WORK)
 
 # Stage keys: each stage's own inputs and the key of the stage before
 RTL_FILES      = $(shell $(PYTHON) flow/common/rtl_files.py $(LEVEL) rtl)
@@ -62,7 +67,7 @@ GPL_KEYS       = $(STAMPS)/floorplan scripts/flow_checks.tcl
 PLACE_KEYS     = $(STAMPS)/gpl $($(LEVEL)_CHECK)
 CTS_KEYS       = $(STAMPS)/place
 ROUTE_KEYS     = $(STAMPS)/cts
-FINAL_KEYS     = $(STAMPS)/route
+FINAL_KEYS     = $(STAMPS)/route $(filter-out $(CONFIG),$(FINAL_CONFIG)) $($(LEVEL)_GDS)
 
 # Views come from the routed database once the final stage has run
 ABSTRACT_FROM   = $(if $(wildcard $(STAMPS)/final),final,place)
@@ -104,8 +109,8 @@ stage-route: stage-cts
 
 stage-final: stage-route
 	@$(STAGE) $(STAMPS)/final $(RESULTS)/6_final.gds $(FINAL_KEYS) -- \
-	  bash -c '$(ORFS) do-finish && \
-	           $(ORFS) do-gds && \
+	  bash -c '$(ORFS_FINAL) do-finish && \
+	           $(ORFS_FINAL) do-gds && \
 	           $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/final_report.tcl RUN_LOG_NAME_STEM=6_final_report && \
 	           scripts/check_withdrawn.sh $(WORK)'
 

@@ -53,3 +53,51 @@ name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 3.5]
 output_ns = [0.0, 3.5]
+
+# ============================================================
+# Clock-domain crossings
+# ============================================================
+
+# Register port handshake: the request and the acknowledge each cross
+# through a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_bridge_core.bridge_acknowledge", "u_reg_bridge_reg.bridge_request"]
+reason = "four-phase handshake of the register port, each direction through ssim_sync"
+
+# Each reset port enters its own reset synchronizer: asserted at once,
+# released on its clock
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_reset_core.first_stage", "u_reset_core.second_stage"]
+modes  = ["func"]
+reason = "clk_core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_reg_n"]
+to     = ["u_reset_reg.first_stage", "u_reset_reg.second_stage"]
+modes  = ["func"]
+reason = "clk_reg reset synchronizer"
+
+# Each half of the handshake takes a copy of the other domain's reset
+# through a two-flop synchronizer and clears itself synchronously
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_core.second_stage", "u_reset_reg.second_stage"]
+modes  = ["func"]
+reason = "other domain's synchronized reset, synchronized again as a synchronous clear of the handshake half"
+
+# Held request and read data: stable for the whole handshake, used only in
+# states entered from a synchronizer's output
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bridge_reg.held_write", "u_reg_bridge_reg.held_address", "u_reg_bridge_reg.held_write_data"]
+reason = "held by the clk_reg half from the accepted request until the acknowledge has crossed back; the clk_core half uses them only in ACCESS, entered from the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bridge_core.core_read_data"]
+to     = ["u_reg_bridge_reg.reg_rdata"]
+reason = "written only in ACCESS and sampled by the clk_reg half after the synchronized acknowledge"

@@ -38,7 +38,8 @@ export ADDITIONAL_LIBS      += $(PART_ABSTRACT)/ssim_part_slow.lib
 # gives the ports
 export VERILOG_FILES    ?= $(shell python3 $(FLOW_COMMON)/rtl_files.py ssim_top $(PROJECT_ROOT)/rtl ssim_part)
 export SYNTH_BLACKBOXES  = ssim_part
-export SDC_FILE          = $(TOP_FLOW)/ssim_top_func.sdc
+export SDC_FILE          = $(TOP_FLOW)/ssim_top_flow.sdc
+export TOP_FLOW_DIR      = $(TOP_FLOW)
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 
 # Blocks above this size keep their hierarchy, so that their cells carry
@@ -83,7 +84,7 @@ export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 
 export PLACE_DENSITY          = 0.60
 export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW)/port_anchor.tcl
-export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/port_release.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/place_post.tcl
 
 # Repair slew well inside Liberty's 2.5 ns, then setup, before and after
 # legalisation
@@ -94,4 +95,36 @@ export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW)/place_repair.tcl
 
 # Buffers that the resizer puts on nets across a partition land inside it,
 # up to 750 um from the nearest row
-export DETAIL_PLACEMENT_ARGS  = -max_displacement {1600 220}
+export TOP_DETAIL_PLACEMENT_ARGS = -max_displacement {1600 220}
+export DETAIL_PLACEMENT_ARGS     = $(TOP_DETAIL_PLACEMENT_ARGS)
+
+# ============================================================
+# Clock tree
+# ============================================================
+
+# Timing is repaired in POST_CTS_TCL, after the port budgets are set
+# again against the built tree. The partitions' views carry their clock
+# insertion delay (min and max clock tree path), which the tree builder
+# takes into account at their clock pins.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW)/cts_post.tcl
+export RESET_PORTS            = rst_core_n rst_reg_n
+export MAX_WIRE_LENGTH        = 400
+
+# Sign-off extracts at the kit's max and min RC, which the flow's
+# estimates do not see: repair with the partition's margins.
+export HOLD_SLACK_MARGIN = 0.10
+export CAP_MARGIN        = 20
+
+# ============================================================
+# Routing
+# ============================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_prepare.tcl
+
+# ============================================================
+# Finish
+# ============================================================
+
+# No decap cells in the fill: they break M1.b on IHP.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -13,6 +13,3 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Port registers released: $released"
-
-# Constraint, macro and supply checks
-source $::env(FLOW_CHECK_SCRIPT)

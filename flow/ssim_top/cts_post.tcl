@@ -1,0 +1,9 @@
+# ============================================================
+# cts_post.tcl
+# Timing repair on the built clock tree of the top
+# ============================================================
+
+# Repeaters on nets across a partition land inside it, far from a row.
+# ORFS clears the placement stage's DETAIL_PLACEMENT_ARGS by now.
+set ::env(DETAIL_PLACEMENT_ARGS) $::env(TOP_DETAIL_PLACEMENT_ARGS)
+source $::env(FLOW_COMMON_DIR)/cts_repair.tcl
