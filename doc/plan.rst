@@ -240,9 +240,25 @@ rst_reg_n      --          west       synchronized in clk_reg
 Two modes are timed. In ``func`` the clocks run at their periods with
 ``scan_en`` and ``test_mode`` at 0. In ``shift`` both clocks run at 40 ns
 with ``scan_en`` and ``test_mode`` at 1. Every clock gate's test enable is
-``scan_en``. Each domain's flip-flops form their own chains, and no chain
-ends on a synchronizer's first stage. Under ``test_mode`` each reset
-synchronizer's output follows its reset pin.
+``scan_en``, and every clock gate is also open while its domain's reset is
+active, except the two in front of the register bridge's holding
+registers, which have no reset. Each domain's flip-flops form their own
+chains, and no chain ends on a synchronizer's first stage. Under
+``test_mode`` each reset synchronizer's output follows its reset pin.
+
+The chains are stitched in the layout after global placement, in the
+order of the cells' positions. The partition has two chains of 694 scan
+flops (``scan_in[1:0]``); at the top, chains 0 to 7 run through the four
+partitions, chains 8 to 10 take the top's 3,630 ``clk_core`` flops (1,210
+each) and chain 11 its 85 ``clk_reg`` flops. The flow times the stitched
+shift paths with ``scan_en`` free, so that their hold is repaired; sign-off
+holds it by case analysis in each mode.
+
+The partitions' views carry their clock insertion delay (1.44 to 1.82 ns
+at the slow corner), and the top's clock tree builder reaches each
+partition's clock pin earlier by about that much: in the first routed
+top, ``u_part0``'s clock pin is reached at 1.58 ns and the router's output
+registers beside it at 3.70 ns (flow timing, slow corner).
 
 The register port is crossed by a four-phase handshake with two-stage
 synchronizers both ways. Address, write data and read data are held stable
@@ -304,8 +320,19 @@ interface block's order: ``tile_valid``, ``tile_ready``, ``tile_last``,
 ``tile_data[0]`` to ``[63]``, ``echo_data[0]`` to ``[63]``, ``echo_last``,
 ``echo_valid``, ``echo_ready``.
 
-9. Risks
-========
+9. RTL freeze
+=============
+
+The RTL is frozen at commit b5115a6: the first full pass of both levels
+to GDS and sign-off called for no further change to ``rtl/``. Later
+changes to the design go through an ECO on the frozen database, with any
+RTL change as a patch that make applies to a copy. The outline is fixed
+with it: the top's die is 3,340 x 1,842.52 um (6.154 mm2), derived in
+section 8.2 from the partition's 1,500 x 631.26 um, which its start
+utilization of 52% sets (section 8.1).
+
+10. Risks
+=========
 
 The accumulator loop is the critical path of the partition. The rebank
 adds a bank select and a second forwarding source to it, and its macros

@@ -9,3 +9,11 @@ ssim_part_place_first,ssim_part,place,0.00,0.00,-0.31,,,296622,fce7b53
 ssim_top_place,ssim_top,place,0.00,0.00,-0.09,,,509364,139b455 (clean checkout)
 ssim_part_route_wires,ssim_part,grt,0.00,0.00,0.10,0,,335904,c11538e with uncommitted changes to flow/common/cts_repair.tcl and flow/ssim_part/config.mk
 ssim_part_signoff_full,ssim_part,signoff,-0.020,-0.020,0.035,0,0,335925,c11538e with uncommitted changes to flow/common/cts_repair.tcl and flow/ssim_part/config.mk
+ssim_part_signoff_second,ssim_part,place,-0.03,-0.03,-0.22,,,299930,fe998fe
+ssim_part_signoff_second,ssim_part,cts,0.08,0.00,0.10,,,321089,fe998fe
+ssim_part_signoff_second,ssim_part,grt,0.056,,0.101,0,,339703,fe998fe
+ssim_part_signoff_second,ssim_part,signoff,-0.232,-0.232,-0.002,0,0,339708,fe998fe
+ssim_top_route_first,ssim_top,place,-0.01,-0.01,-0.05,,,519301,8f823bb
+ssim_top_route_first,ssim_top,cts,-0.07,-0.09,0.10,,,590850,8f823bb
+ssim_top_route_first,ssim_top,grt,0.051,0.00,0.100,0,,634563,8f823bb
+ssim_top_route_first,ssim_top,signoff,-0.319,-0.602,-0.047,0,0,634601,8f823bb
