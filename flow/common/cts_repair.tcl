@@ -10,6 +10,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_CHECK_SDC)
 set_propagated_clock [all_clocks]
+source $::env(FLOW_COMMON_DIR)/signoff_rc.tcl
 
 # Reset trees
 # repair_design drives each port's reset through chains of sg13g2_buf_1,

@@ -3,6 +3,7 @@
 # Electrical and setup repair of the placed design
 # ============================================================
 
+source $::env(FLOW_COMMON_DIR)/signoff_rc.tcl
 estimate_parasitics -placement
 
 # Test nets
