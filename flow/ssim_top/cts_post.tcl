@@ -6,4 +6,5 @@
 # Repeaters on nets across a partition land inside it, far from a row.
 # ORFS clears the placement stage's DETAIL_PLACEMENT_ARGS by now.
 set ::env(DETAIL_PLACEMENT_ARGS) $::env(TOP_DETAIL_PLACEMENT_ARGS)
+source $::env(TOP_FLOW_DIR)/clock_fanout.tcl
 source $::env(FLOW_COMMON_DIR)/cts_repair.tcl
