@@ -17,3 +17,6 @@ ssim_top_route_first,ssim_top,place,-0.01,-0.01,-0.05,,,519301,8f823bb
 ssim_top_route_first,ssim_top,cts,-0.07,-0.09,0.10,,,590850,8f823bb
 ssim_top_route_first,ssim_top,grt,0.051,0.00,0.100,0,,634563,8f823bb
 ssim_top_route_first,ssim_top,signoff,-0.319,-0.602,-0.047,0,0,634601,8f823bb
+ssim_part_signoff_pass,ssim_part,cts,-0.01,-0.01,0.10,,,,44c1c42
+ssim_part_signoff_pass,ssim_part,grt,0.030,,0.100,0,,,44c1c42
+ssim_part_signoff_pass,ssim_part,signoff,0.012,0.00,0.028,0,0,341896,44c1c42
