@@ -20,3 +20,7 @@ ssim_top_route_first,ssim_top,signoff,-0.319,-0.602,-0.047,0,0,634601,8f823bb
 ssim_part_signoff_pass,ssim_part,cts,-0.01,-0.01,0.10,,,,44c1c42
 ssim_part_signoff_pass,ssim_part,grt,0.030,,0.100,0,,,44c1c42
 ssim_part_signoff_pass,ssim_part,signoff,0.012,0.00,0.028,0,0,341896,44c1c42
+ssim_top_route_second,ssim_top,place,0.00,0.00,-0.04,,,519991,34bd946
+ssim_top_route_second,ssim_top,cts,-0.01,-0.01,0.10,,,591520,34bd946
+ssim_top_route_second,ssim_top,grt,0.050,0.00,0.100,0,,637673,34bd946
+ssim_top_route_second,ssim_top,signoff,-0.079,-0.102,0.001,0,0,637680,34bd946

@@ -11,41 +11,39 @@ from the memory release: each channel uses two two-port 256x32 banks.
 
 ![Top level routed: four partitions, spine, south region with the tile store](runs/ssim_top_route.png)
 
-**Status: not signed off.** Both levels are routed to GDS and have a
-complete sign-off report. The partition's sign-off is OPEN: every check
-passes but setup (-0.232 ns at one endpoint) and hold (-0.002 ns at one
-input), both listed in `signoff/pending`. The top's sign-off passes DRC,
-LVS, gate simulation, crossings, IR drop and 22 other checks, and misses
-setup (-0.319 ns at 5 endpoints), hold (-0.047 ns), two SRAM output
-loads and the fanout of 11 clock buffers. The RTL is frozen at commit
-b5115a6. Closure of these misses is the next step.
+**Status: the partition is signed off; the top is not.** `ssim_part`
+has SIGNOFF PASS (all 28 checks) for its layout of commit 44c1c42. Both
+levels are routed to GDS and have a complete sign-off report. The top's
+sign-off is OPEN: DRC, LVS, hold, gate simulation, crossings, IR drop,
+fanout and the partition's level pass, and three items stay open in
+`signoff/pending`: setup -0.079 ns at two lane endpoints, one SRAM output
+at 67.71 fF (limit 64) and one clock pin's slew at 152 ps (limit 150) at
+the typical corner. The RTL is frozen at commit b5115a6.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Burst, last echo word to the next | at most 13,500 cycles | 12,908 | bench `workload`, sign-off runs of `runs/ssim_top_route_first.rst` |
+| Burst, last echo word to the next | at most 13,500 cycles | 12,908 | bench `workload` in both sign-off runs below |
 | Burst from idle, first beat to last echo word | at most 13,500 cycles | 13,417 | same |
 | Update latency, partition port to bank write | at most 8 cycles | 5 | `scripts/check_latency.sh`, `make test` |
 | Withdrawn 2P 512x32 shape in any netlist or view | absent | absent | `scripts/check_withdrawn.sh build` |
 | Partition start utilization | 52% | 51.9% | `scripts/check_floorplan.tcl`, `make part-place` |
 | Outline | about 1.8:1 | 3,340 x 1,842.52 um, 6.154 mm2 (1.81:1) | `flow/ssim_top/config.mk`, derivation in `doc/plan.rst` 8.2 |
 | Channel between partition rows | at most 40 um | 37.4 um | `scripts/check_floorplan_top.tcl` |
-| Partition setup slack, slow, extracted | at least 0 | -0.232 ns (1 of 2,987 endpoints) | `runs/ssim_part_signoff_second.rst` (layout of fe998fe) |
-| Partition hold slack, extracted | at least 0 | -0.002 ns at fast (1 input) | same |
-| Partition IR drop | within the limit | 0.05% | same |
-| Partition DRC, LVS, antennas, gate simulation | clean | clean, 24 of 24 | same |
-| Top setup slack, slow, extracted | at least 0 | -0.319 ns (5 of 7,907 endpoints) | `runs/ssim_top_route_first.rst` (layout of 8f823bb) |
-| Top hold slack, extracted | at least 0 | -0.047 ns at slow, -0.026 ns at fast | same |
-| Top IR drop | at most 1.0% | 0.16% | same |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.012 ns, hold +0.028 ns | `runs/ssim_part_signoff_pass.rst` (layout of 44c1c42) |
+| Partition IR drop, DRC, LVS, gate simulation | clean | 0.03%, clean, 24 of 24 | same |
+| Top setup slack, slow, extracted | at least 0 | -0.079 ns (2 of 7,907 endpoints) | `runs/ssim_top_route_second.rst` (layout of 34bd946) |
+| Top hold slack, extracted | at least 0 | +0.001 ns at fast, +0.055 ns at slow | same |
+| Top IR drop | at most 1.0% | 0.14% | same |
 | Top DRC, LVS, antennas, gate simulation, crossings | clean | clean | same |
-| Top electrical limits | none over | 2 SRAM outputs at 67 and 69 fF (64), 11 clock buffers at fanout 16 (8) | same |
+| Top electrical limits | none over | 1 SRAM output at 67.71 fF (64); clock slew 152 ps at 1 pin (150) | same |
 | Scan shift, 0011 flush through every chain | every chain | 2 of 2 (partition), 12 of 12 (top) | `scripts/scan_flush.sh` on both final netlists |
 | No unknown control output after reset | none | none at either level | `scripts/four_state.sh`, `make test` |
-| Flat timing across the hierarchy | at least 0 | see `runs/flat_timing_first.rst` | `scripts/flat_timing.sh` |
-| Coverage, lines and branches | at least 90% | top 99.7% and 99.4%, partition 100% and 100% | sign-off `coverage` in CI |
-| Mutants | sign-off bars | pass at both levels | sign-off `mutants` in CI |
-| Sign-off at both levels | SIGNOFF PASS | partition OPEN, top FAIL (every miss listed) | `signoff/pending` |
+| Flat timing across the hierarchy | at least 0 | setup -0.079 ns (the top's lane path), hold +0.001 ns | `runs/flat_timing_second.rst` |
+| Coverage, lines and branches | at least 90% | top 99.7% and 99.4%, partition 100% and 100% | sign-off `coverage`, also in CI |
+| Mutants | sign-off bars | pass at both levels | sign-off `mutants`, also in CI |
+| Sign-off at both levels | SIGNOFF PASS | partition PASS, top OPEN (3 items listed) | `signoff/pending` |
 
 Cell counts at synthesis are 22,404 for the partition (estimate 18,000)
 and 30,201 for the top without the partitions (estimate 13,000). The
@@ -88,24 +86,21 @@ dates (`flow/common/stage.sh`).
 
 ## Open items
 
-`signoff/pending` holds each failing sign-off item with its figure and
-cause.
+`signoff/pending` holds each open sign-off item of the top with its
+figure and cause.
 
-* Partition setup: -0.232 ns on the sine table lookup. Sign-off's maximum
-  RC extraction makes the data path 0.31 ns slower than the flow's, and
-  the tree clocks the ungated launch registers 0.45 ns after the gated
-  capture registers.
-* Partition hold: one input, `rd_beam[1]`, misses by 2 ps at the fast
-  corner.
-* Top setup: -0.319 ns on the lanes' stage-1 products, with 0.82 ns of
-  clock skew between the tile store's and the lane's gated branches and
-  1.1 ns of wire after the last gate.
-* Top hold: a stitched scan input misses by 47 ps at the slow corner.
-* Top electrical: two SRAM outputs over 64 fF; 11 gated-tree root buffers
-  drive 16 leaf buffers against the fanout limit of 8.
+* Top setup: -0.079 ns at two of the lanes' stage-1 products. The tile
+  store's lane registers are clocked 0.72 ns after the lanes' stage-1
+  registers (gated branches that the tree builder balances coarsely),
+  and the products' registers sit 0.85 ns of wire buffers from their
+  logic.
+* Top electrical: one tile-store SRAM output drives 67.71 fF against the
+  macro's 64 fF; the flow's repair does not buffer SRAM outputs.
+* Top clock slew: one leaf clock pin has 152 ps at the typical corner
+  (limit 150 ps).
 * The stricter antenna deck (`scripts/check_antenna_strict.sh`, diodes
-  counted only by their own area) marks three top nets at cumulative
-  ratios of 202, 225 and 231 against 200; the kit's deck and sign-off pass
+  counted only by their own area) marks five top gates at cumulative
+  ratios of 200.5 and 200.9 against 200; the kit's deck and sign-off pass
   them.
 * Mutant survivors (bars met): resets that the synchronizers' clocked
   reset edges flush before any use, an inverted bit of the clear sweep's
@@ -115,4 +110,7 @@ cause.
   cannot reach), and the register-side copy of the core reset, whose only
   effect is one `clk_reg` cycle of acknowledge latency that the interface
   does not fix.
+* Flat timing reads the flow's copy of the standard-cell Liberty, as
+  sign-off does; with the kit's newer revision the first pass read
+  0.23 ns worse at the top.
 * The burst from idle has 83 cycles of margin (13,417 of 13,500).
