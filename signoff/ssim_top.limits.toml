@@ -48,3 +48,11 @@ output_ns = [0.0, 22.0]
 [[goal]]
 figure = "bench_burst_cycles"
 max = 13500
+
+[[goal]]
+figure = "bench_isolated_burst_cycles"
+max = 13500
+
+[[goal]]
+figure = "die_area_um2"
+max = 6154100
