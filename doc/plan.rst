@@ -78,17 +78,21 @@ part    transform                  address generator, twiddle table,     5,500
 part    readout and clear          readout port, clear-on-read, sweep    800
 ======= ========================== ===================================== ===========
 
-The first synthesis at full size gave the counts below (ABC's buffers
-left out, scan flops and SRAMs in). The partition is 18% over its
-estimate. The top is more than twice its estimate because each lane
-evaluates its polynomials directly, with about 1,500 partial-product bits
-a cell, where the estimate assumed 3,000 cells a lane.
+Synthesis of the frozen RTL (commit b5115a6) gives the counts below, as
+sign-off's ``design`` check reads them from the synthesized netlists
+(figure ``synth_cells``, every mapped cell with scan flops and SRAMs).
+They come from the sign-off records of the partition at commit 44c1c42
+and of the top at commit 34bd946 (``runs/signoff.csv``). The partition
+is 24% over its estimate. The top is more than twice its estimate
+because each lane evaluates its polynomials directly, with about 1,500
+partial-product bits a cell, where the estimate assumed 3,000 cells a
+lane.
 
 =============== ============== ============== =======================
 Level           Estimate       Synthesized    Largest units
 =============== ============== ============== =======================
-``ssim_part``   18,000         21,279         rotation, butterfly
-``ssim_top``    13,000         30,652         lanes, 11,851 each
+``ssim_part``   18,000         22,404         rotation, butterfly
+``ssim_top``    13,000         30,201         two lanes
 =============== ============== ============== =======================
 
 The sizing parameter ``GEOMETRY_LANES`` is 2. One lane would double the
@@ -248,17 +252,19 @@ chains, and no chain ends on a synchronizer's first stage. Under
 
 The chains are stitched in the layout after global placement, in the
 order of the cells' positions. The partition has two chains of 694 scan
-flops (``scan_in[1:0]``); at the top, chains 0 to 7 run through the four
-partitions, chains 8 to 10 take the top's 3,630 ``clk_core`` flops (1,210
-each) and chain 11 its 85 ``clk_reg`` flops. The flow times the stitched
+flops (``scan_in[1:0]``, ``runs/ssim_part_place_scan.rst``); at the top,
+chains 0 to 7 run through the four partitions, chains 8 to 10 take the
+top's 3,630 ``clk_core`` flops (1,210 each) and chain 11 its 85
+``clk_reg`` flops (scan stitching log of the top at commit 34bd946). The flow times the stitched
 shift paths with ``scan_en`` free, so that their hold is repaired; sign-off
 holds it by case analysis in each mode.
 
-The partitions' views carry their clock insertion delay (1.44 to 1.82 ns
-at the slow corner), and the top's clock tree builder reaches each
-partition's clock pin earlier by about that much: in the first routed
-top, ``u_part0``'s clock pin is reached at 1.58 ns and the router's output
-registers beside it at 3.70 ns (flow timing, slow corner).
+The partitions' views carry their clock insertion delay (1.62 to 2.14 ns
+at the slow corner in the views of the signed-off partition, commit
+44c1c42), and the top's clock tree builder reaches each partition's clock
+pin earlier by about that much: in the first routed top (commit
+8f823bb), ``u_part0``'s clock pin is reached at 1.58 ns and the router's
+output registers beside it at 3.70 ns (flow timing, slow corner).
 
 The register port is crossed by a four-phase handshake with two-stage
 synchronizers both ways. Address, write data and read data are held stable
@@ -284,7 +290,8 @@ The partition is about 1,500 x 640 um. Two banks sit along the north edge
 north), channel 0 in the west half and channel 1 in the east half, so the
 two banks of a channel face each other across a logic band with their bits
 aligned. The band's height is set from the synthesized area for a start
-utilization of 52%. After scan replacement the cells cover 282,469 um2,
+utilization of 52%. After scan replacement the cells cover 282,469 um2
+(``runs/ssim_part_place_first.rst``, commit b59de48),
 so the core needs 282,469 / 0.52 = 543,210 um2 outside the four banks
 (385,067 um2), 928,277 um2 in all. Over the core width of 1,490.4 um, set
 by two banks side by side and a channel, that is 622.8 um, or 165 rows of
@@ -306,7 +313,9 @@ east pair MY, so every port edge faces a central spine about 300 um wide.
 The channel between the rows is 40 um and carries no logic. The spine holds
 the router's arbiters, and the router's output registers and the
 collector's input registers sit beside each partition's port. The two
-lanes, at about 300,000 um2 with the router, do not fit in the spine and
+lanes and the router, at about 300,000 um2 (133,000 um2 a lane and
+28,900 um2 for the router in the top's synthesis at commit 34bd946), do
+not fit in the spine and
 are placed in the upper part of the south region, below its foot. A
 south region about 500 um high holds the tile-store SRAMs (pins facing
 north) on either side of the stream pins, with the tile store logic,

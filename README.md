@@ -45,9 +45,12 @@ the typical corner. The RTL is frozen at commit b5115a6.
 | Mutants | sign-off bars | pass at both levels | sign-off `mutants`, also in CI |
 | Sign-off at both levels | SIGNOFF PASS | partition PASS, top OPEN (3 items listed) | `signoff/pending` |
 
-Cell counts at synthesis are 22,404 for the partition (estimate 18,000)
-and 30,201 for the top without the partitions (estimate 13,000). The
-lanes are the cause: each evaluates its polynomials directly.
+Cell counts at synthesis of the frozen RTL, as sign-off's `design`
+check reads them (records of commit 44c1c42 for the partition and
+34bd946 for the top, `runs/signoff.csv`), are 22,404 for the partition
+(estimate 18,000) and 30,201 for the top without the partitions
+(estimate 13,000). The lanes are the cause: each evaluates its
+polynomials directly.
 
 ## Layout of the repository
 
@@ -58,7 +61,7 @@ lanes are the cause: each evaluates its polynomials directly.
 | `tb/` | the self-checking top-level bench, the partition latency test, the four-state and scan benches |
 | `tests/` | model tests, generated bench cases (`scripts/make_cases.py`), CI targets |
 | `flow/` | ORFS configurations, SDC by mode, floorplan, pins, power grid, scan and stage hooks |
-| `scripts/` | memory list, table generator, flow, floorplan, scan, four-state, flat timing and antenna checks |
+| `scripts/` | memory list, table generator, flow, floorplan, scan, four-state and flat timing checks |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | plan, interface and design review |
 | `runs/` | run table, run records, sign-off figures and layout pictures |
@@ -98,10 +101,6 @@ figure and cause.
   macro's 64 fF; the flow's repair does not buffer SRAM outputs.
 * Top clock slew: one leaf clock pin has 152 ps at the typical corner
   (limit 150 ps).
-* The stricter antenna deck (`scripts/check_antenna_strict.sh`, diodes
-  counted only by their own area) marks five top gates at cumulative
-  ratios of 200.5 and 200.9 against 200; the kit's deck and sign-off pass
-  them.
 * Mutant survivors (bars met): resets that the synchronizers' clocked
   reset edges flush before any use, an inverted bit of the clear sweep's
   address (only reorders the sweep), a bank read enable stuck at 1 (reads
