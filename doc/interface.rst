@@ -99,9 +99,18 @@ A transfer is a four-phase handshake on ``clk_reg``.
 4. The next request may be raised in the cycle after ``reg_ack`` is seen
    low.
 
-A transfer takes about six ``clk_reg`` cycles from ``reg_req`` to
-``reg_ack``. The controller may raise ``reg_req`` in any cycle, including
-the first cycle after either reset is released. A request that arrives
+The block takes a request on the first rising ``clk_reg`` edge that
+samples ``reg_req`` high once the port is ready, and ``reg_ack`` rises on
+the third ``clk_reg`` edge after that, for reads and writes alike. The
+port is ready from the latest of three edges: the third edge after the
+one on which ``reg_ack`` fell, the fifth edge that samples ``rst_reg_n``
+high (the third under ``test_mode``), and the third ``clk_reg`` edge
+after the second rising ``clk_core`` edge that samples ``rst_core_n``
+high. The latency holds for any phase of the two clocks at the 8.695 ns
+``clk_core`` period, because the core half's round trip of at most four
+``clk_core`` edges fits in one ``clk_reg`` period. The testbench checks
+it on every transfer. The controller may raise ``reg_req`` in any cycle,
+including the first cycle after either reset is released. A request that arrives
 while the block is in reset is held and performed once both halves are out
 of reset.
 

@@ -334,11 +334,14 @@ module ssim_tb;
       end
     end
 
-    // Sink readiness
+    // Sink readiness: echo_gap 0 always, 1 random, 2 random with long
+    // stalls, 3 every other cycle
     if (echo_hold) begin
       echo_ready <= 1'b0;
     end else if (echo_gap == 0) begin
       echo_ready <= 1'b1;
+    end else if (echo_gap == 3) begin
+      echo_ready <= !echo_ready;
     end else if (echo_stall_left > 0) begin
       echo_stall_left = echo_stall_left - 1;
       echo_ready <= 1'b0;
@@ -406,6 +409,112 @@ module ssim_tb;
       #0.5;
       if (reg_ack) fail("reg_ack did not fall at once on register reset");
     end
+  end
+
+  // ============================================================
+  // Register port latency
+  // ============================================================
+
+  // The block takes a request on the first clk_reg edge that samples reg_req
+  // high while the port is ready, and raises reg_ack exactly ACK_EDGES edges
+  // later. The port is ready from the third edge after reg_ack fell, once
+  // both resets are out of their two-stage synchronizers and the released
+  // core reset has passed the clk_reg half's two-flop copy, which the
+  // register reset clears. Under test_mode the reset synchronizers follow
+  // their pins.
+  localparam int ACK_EDGES = 3;
+
+  typedef enum {PORT_IDLE, PORT_TAKEN, PORT_ACKNOWLEDGED, PORT_DROPPED} port_state_t;
+
+  logic [1:0]  core_release    = 2'b00;
+  logic [1:0]  reg_release     = 2'b00;
+  logic [1:0]  core_seen       = 2'b00;
+  wire         core_released   = test_mode ? rst_core_n : core_release[1];
+  wire         reg_released    = test_mode ? rst_reg_n : reg_release[1];
+  port_state_t port_state      = PORT_IDLE;
+  int          port_holdoff    = 0;
+  int          taken_edges     = 0;
+  bit          ack_due         = 1'b0;
+  bit          ack_seen        = 1'b0;
+  longint      transfers_timed = 0;
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) core_release <= 2'b00;
+    else core_release <= {core_release[0], 1'b1};
+  end
+
+  always @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) reg_release <= 2'b00;
+    else reg_release <= {reg_release[0], 1'b1};
+  end
+
+  always @(posedge clk_reg or negedge reg_released) begin
+    if (!reg_released) core_seen <= 2'b00;
+    else core_seen <= {core_seen[0], core_released};
+  end
+
+  // Expected transfer state
+  always @(posedge clk_reg or negedge reg_released) begin
+    ack_due = 1'b0;
+    if (!reg_released) begin
+      port_state = PORT_IDLE;
+      port_holdoff = 0;
+    end else begin
+      case (port_state)
+        PORT_IDLE: begin
+          if (port_holdoff > 0) begin
+            port_holdoff--;
+          end else if (reg_req && core_seen[1]) begin
+            port_state = PORT_TAKEN;
+            taken_edges = 0;
+          end
+        end
+
+        // A core reset that reaches the clk_reg half before reg_ack drops
+        // the request, and the block takes it again after the reset
+        PORT_TAKEN: begin
+          taken_edges++;
+          if (!core_seen[1]) begin
+            port_state = PORT_IDLE;
+          end else if (taken_edges == ACK_EDGES) begin
+            port_state = PORT_ACKNOWLEDGED;
+            ack_due = 1'b1;
+          end
+        end
+
+        PORT_ACKNOWLEDGED: begin
+          if (!core_seen[1]) begin
+            port_state = PORT_DROPPED;
+          end else if (!reg_req) begin
+            port_state = PORT_IDLE;
+            port_holdoff = 2;
+          end
+        end
+
+        PORT_DROPPED: begin
+          if (!reg_req) port_state = PORT_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // reg_ack only moves on a rising clk_reg edge or a register reset
+  always @(negedge clk_reg) begin
+    if (checks_armed) begin
+      if (reg_ack && !ack_seen && !ack_due) begin
+        if (port_state == PORT_TAKEN) begin
+          fail($sformatf("reg_ack rose %0d clk_reg cycles after the request was taken, expected %0d",
+                         taken_edges, ACK_EDGES));
+        end else begin
+          fail("reg_ack rose before the register port was ready to take the request");
+        end
+      end
+      if (ack_due && !reg_ack) begin
+        fail($sformatf("reg_ack did not rise %0d clk_reg cycles after the request was taken", ACK_EDGES));
+      end
+    end
+    if (ack_due && reg_ack) transfers_timed++;
+    ack_seen = reg_ack;
   end
 
   // ============================================================
@@ -697,8 +806,45 @@ module ssim_tb;
   // Run: echo_gaps
   // ============================================================
 
+  // Stage 5 of the transform finishes local beam 0 with 448 butterflies
+  // still to issue, so a partition's last butterfly comes about 430 cycles
+  // after the first echo word, and each read of the partition pauses its
+  // butterflies for one cycle. The sink lets the collector run up to the
+  // first read of the target partition, holds, and then takes a word every
+  // other cycle from PACE_RESUME cycles after the first word. The target is
+  // then paused in every second cycle across its last butterfly, which must
+  // wait, with the sequence frozen, until the pause ends. Partition 0 was
+  // already paused once by each of the collector's first PACE_CREDITS
+  // reads, so it finishes that much later.
+  localparam int PACE_CREDITS = 11;
+  localparam int PACE_RESUME  = 396;
+
+  task automatic paced_burst(input int slot, input int partition);
+    longint count;
+    longint first;
+
+    count = bursts_done + 1;
+    echo_gap = 0;
+    echo_hold = (partition == 0);
+    queue_burst(slot);
+    start_burst();
+
+    wait (echo_valid);
+    first = core_cycle;
+    if (partition > 0) begin
+      wait (echo_word >= 64 * partition - PACE_CREDITS);
+      echo_hold = 1'b1;
+    end
+    wait (core_cycle >= first + PACE_RESUME + (partition == 0 ? PACE_CREDITS : 0));
+    echo_gap = 3;
+    echo_hold = 1'b0;
+    wait_bursts(count);
+    echo_gap = 0;
+    $display("echo_gaps: paced readout of partition %0d", partition);
+  endtask
+
   task automatic run_echo_gaps();
-    watchdog_cycles = 45000;
+    watchdog_cycles = 120000;
     load_workload_slot(0, 0);
     load_workload_slot(1, 1);
     power_on();
@@ -714,6 +860,10 @@ module ssim_tb;
     echo_gap = 2;
     wait_bursts(2);
     finish_burst_checks(2, 0, 32'd0);
+
+    // One paced burst for each partition
+    for (int partition = 0; partition < 4; partition++) paced_burst(partition % 2, partition);
+    finish_burst_checks(6, 0, 32'd0);
   endtask
 
   // ============================================================
@@ -1489,6 +1639,7 @@ module ssim_tb;
     wait_core_cycles(20);
     $display("%s: %0d bursts checked, %0d cycles", test_name, bursts_done, core_cycle);
     if (expect_slots.size() != 0 || echo_word != 0) fail("bursts still expected at the end");
+    if (transfers_timed == 0) fail("no register transfer was timed");
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

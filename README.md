@@ -101,14 +101,33 @@ figure and cause.
   macro's 64 fF; the flow's repair does not buffer SRAM outputs.
 * Top clock slew: one leaf clock pin has 152 ps at the typical corner
   (limit 150 ps).
-* Mutant survivors (bars met): resets that the synchronizers' clocked
-  reset edges flush before any use, an inverted bit of the clear sweep's
-  address (only reorders the sweep), a bank read enable stuck at 1 (reads
-  that no output uses), `u_transform.issue` and `u_transform.busy` stuck
-  at 1 (visible only at the partition's own ports, which the top bench
-  cannot reach), and the register-side copy of the core reset, whose only
-  effect is one `clk_reg` cycle of acknowledge latency that the interface
-  does not fix.
+* Mutant survivors. The main bench now kills `u_transform.issue` stuck
+  at 1 (paced readouts in `echo_gaps` pause each partition across its
+  last butterfly) and the register-side copy of the core reset without
+  its reset (every transfer's acknowledge latency is checked, section
+  4.1 of `doc/interface.rst`). The paced readouts depend on the
+  transform's and collector's timing: a change that moves a partition's
+  last butterfly by more than about 19 cycles needs new offsets, and the
+  kill would then be lost without a failure. The survivors below are
+  argued equivalent at the ports, and replays of their mutated netlists
+  from stale start values matched the unmutated port traces (these are
+  simulations, not proofs):
+  * `u_transform.busy` stuck at 1: its only reader is the butterfly's
+    clock gate, and the extra edges change only pipeline stages that no
+    saturation flag or bank write selects.
+  * `u_cell_input.captured`, `u_cell_input.valid_rotate` and
+    `u_router.u_part2_output.route_valid` never reset: a stale valid only
+    admits a cell with the reset payload, which writes zero into word 0
+    during the clear that follows every reset.
+  * `u_collector.request_sample` never reset: it reaches a partition only
+    beside `request_part`, which is reset and loaded on the same edge.
+  * `u_reg_bridge_core.u_sync_request.q` never reset: the core half cannot
+    accept a request before its own copy of the register reset releases,
+    two edges later, so the first access comes on the same edge.
+  * `u_part3.u_readout.clear_address[2]` inverted: the clear sweep visits
+    the same 256 words in another order and ends on the same edge.
+  * `u_part3.u_bank_ports.g_bank[3]` read enable stuck at 1: the extra
+    reads are never selected, and a read does not change the array.
 * Flat timing reads the flow's copy of the standard-cell Liberty, as
   sign-off does; with the kit's newer revision the first pass read
   0.23 ns worse at the top.
