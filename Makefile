@@ -62,19 +62,24 @@ ORFS_FINAL   := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FINAL_CONFIG) W
 RTL_FILES      = $(shell $(PYTHON) flow/common/rtl_files.py $(LEVEL) rtl)
 SYNTH_KEYS     = $(RTL_FILES) $(CONFIG) flow/common/ihp.mk flow/common/rtl_files.py \
                  $(wildcard flow/$(LEVEL)/*.sdc) $(MEMORIES)/memories.mk $($(LEVEL)_VIEWS)
-FLOORPLAN_KEYS = $(STAMPS)/synth $(wildcard flow/common/*.tcl flow/$(LEVEL)/*.tcl)
+# A level's clock-tree and routing hooks key their own stages only
+CTS_HOOKS      = $(wildcard flow/$(LEVEL)/cts_post.tcl flow/$(LEVEL)/clock_*.tcl)
+ROUTE_HOOKS    = $(wildcard flow/$(LEVEL)/route_*.tcl)
+FLOORPLAN_KEYS = $(STAMPS)/synth $(filter-out %/eco.tcl $(CTS_HOOKS) $(ROUTE_HOOKS),$(wildcard flow/common/*.tcl flow/$(LEVEL)/*.tcl))
 GPL_KEYS       = $(STAMPS)/floorplan scripts/flow_checks.tcl
 PLACE_KEYS     = $(STAMPS)/gpl $($(LEVEL)_CHECK)
-CTS_KEYS       = $(STAMPS)/place
-ROUTE_KEYS     = $(STAMPS)/cts
+CTS_KEYS       = $(STAMPS)/place $(CTS_HOOKS)
+ROUTE_KEYS     = $(STAMPS)/cts $(ROUTE_HOOKS)
 FINAL_KEYS     = $(STAMPS)/route $(filter-out $(CONFIG),$(FINAL_CONFIG)) $($(LEVEL)_GDS)
+ECO_KEYS       = $(STAMPS)/final flow/$(LEVEL)/eco.tcl signoff/$(LEVEL).toml
+ECO_RESULTS    = $(WORK)/results/ihp-sg13g2/$(LEVEL)/eco
 
 # Views come from the routed database once the final stage has run
 ABSTRACT_FROM   = $(if $(wildcard $(STAMPS)/final),final,place)
 ABSTRACT_SOURCE = $(if $(wildcard $(STAMPS)/final),6_final,3_place)
 ABSTRACT_KEYS   = $(STAMPS)/$(ABSTRACT_FROM)
 
-.PHONY: stage-synth stage-floorplan stage-gpl stage-place stage-cts stage-route stage-final stage-abstract
+.PHONY: stage-synth stage-floorplan stage-gpl stage-place stage-cts stage-route stage-final stage-eco stage-abstract
 
 # ORFS's own rules compare dates, which a fresh checkout renews: its do-
 # targets run a step without looking at them.
@@ -114,6 +119,22 @@ stage-final: stage-route
 	           $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/final_report.tcl RUN_LOG_NAME_STEM=6_final_report && \
 	           scripts/check_withdrawn.sh $(WORK)'
 
+# ECO on the finished database of the base variant, against sign-off's
+# extraction of it, into the eco variant, which sign-off then reads
+stage-eco: stage-final
+	@$(STAGE) $(STAMPS)/eco $(ECO_RESULTS)/6_final.gds $(ECO_KEYS) -- \
+	  bash -c 'signoff run signoff/$(LEVEL).toml --only parasitics -D variant=base -j 3 \
+	             --out build/so/$(LEVEL)_eco_extract > $(WORK)/eco_extract.log 2>&1 || \
+	             { tail -5 $(WORK)/eco_extract.log; exit 1; } && \
+	           $(ORFS_FINAL) run FLOW_VARIANT=eco ECO_FROM=base \
+	             ECO_PARASITICS=$(BUILD)/so/$(LEVEL)_eco_extract/parasitics \
+	             RUN_SCRIPT=$(ROOT)/flow/$(LEVEL)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	           $(ORFS_FINAL) FLOW_VARIANT=eco do-6_report && \
+	           cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
+	           $(ORFS_FINAL) FLOW_VARIANT=eco do-gds && \
+	           $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/common/final_report.tcl RUN_LOG_NAME_STEM=6_final_report && \
+	           scripts/check_withdrawn.sh $(WORK)'
+
 # One session a corner: with several corners loaded, each view gets the
 # slow corner's clock-to-output. The views are timed without the SDC's
 # driving cells, which write_timing_model would count into every arc.
@@ -138,7 +159,7 @@ endif
 # project's own checks. Every step runs; the target fails if any failed.
 SIGNOFF_CORES ?= 8
 PART_FINAL    := $(BUILD)/ssim_part/results/ihp-sg13g2/ssim_part/base
-TOP_FINAL     := $(BUILD)/ssim_top/results/ihp-sg13g2/ssim_top/base
+TOP_FINAL     := $(BUILD)/ssim_top/results/ihp-sg13g2/ssim_top/eco
 SIGNOFF_STEPS := signoff-part signoff-top check-scan-part check-scan-top \
                  check-flat check-four-state check-latency check-withdrawn
 
@@ -147,7 +168,7 @@ SIGNOFF_STEPS := signoff-part signoff-top check-scan-part check-scan-top \
 layout:
 	@$(MAKE) part-final
 	@$(MAKE) part-abstract
-	@$(MAKE) top-final
+	@$(MAKE) top-eco
 
 signoff: layout
 	@failed=""; \

@@ -69,6 +69,15 @@ unaltered                                0    ``west channel width: 37.38 um``, 
 ``tile_valid`` moved to the north edge   2    ``FAIL  stream pins on the south edge: tile_valid``
 ======================================== ==== =====================================================
 
+The check that holds each tile-store read capture register within 60 um
+of the SRAM pin that drives it was added later. On the finished database
+of commit 34bd946, where the global placer had put the registers up to
+915 um from their pins, it fails::
+
+   FAIL  read capture registers within 60.0 um of their SRAM pin: 108 over:
+         {u_tile_store/capture_buffer0_even\[0\]$_DFF_PN0_ 915.2 um} ...
+   [ERROR FLW-0930] check_floorplan_top: 1 check(s) failed on .../top_34bd946_final.odb
+
 Scan shift simulation
 =====================
 

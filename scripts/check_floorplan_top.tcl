@@ -183,6 +183,37 @@ foreach sram $srams {
     [format "%s, pins at y %.1f" [$sram getOrient] $pin_y]
 }
 
+# Each read capture register beside the SRAM pin that drives it, traced
+# back through any repair buffers. The pin-side halo is 20 um, and
+# legalising 32 registers in line with a macro's outputs moves some of
+# them up to 30 um further; 60 um of wire is about 12 fF of the output's
+# 64 fF.
+set capture_reach 60.0
+set captures 0
+set far {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_tile_store/capture_buffer[01]_(even|odd)} [$inst getName]]} continue
+  set input [$inst findITerm D]
+  set driver [[$input getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  incr captures
+  if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} {
+    lappend far "[$inst getName] (no SRAM pin)"
+    continue
+  }
+  lassign [box_um [$input getBBox]] ix0 iy0 ix1 iy1
+  lassign [box_um [$driver getBBox]] px0 py0 px1 py1
+  set distance [expr {abs(($ix0 + $ix1 - $px0 - $px1) / 2) + abs(($iy0 + $iy1 - $py0 - $py1) / 2)}]
+  if {$distance > $capture_reach} {
+    lappend far [format "%s %.1f um" [$inst getName] $distance]
+  }
+}
+check "128 read capture registers" [expr {$captures == 128}] "found $captures"
+check "read capture registers within $capture_reach um of their SRAM pin" [expr {![llength $far]}] \
+  "[llength $far] over: [lrange $far 0 2]"
+
 # ============================================================
 # Pins
 # ============================================================

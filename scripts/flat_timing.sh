@@ -8,7 +8,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 part_results=$root/build/ssim_part/results/ihp-sg13g2/ssim_part/base
-top_results=$root/build/ssim_top/results/ihp-sg13g2/ssim_top/base
+top_results=$root/build/ssim_top/results/ihp-sg13g2/ssim_top/eco
 extract=$root/build/flat/extract
 
 usage() {

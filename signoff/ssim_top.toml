@@ -2,10 +2,15 @@ include = "signoff/ssim_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# The layout is the ECO's output; the ECO reads the base run's (-D
+# variant=base)
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/ssim_top/results/ihp-sg13g2/ssim_top/base/1_2_yosys.v"
-odb   = "build/ssim_top/results/ihp-sg13g2/ssim_top/base/6_final.odb"
-gds   = "build/ssim_top/results/ihp-sg13g2/ssim_top/base/6_final.gds"
+odb   = "build/ssim_top/results/ihp-sg13g2/ssim_top/$variant/6_final.odb"
+gds   = "build/ssim_top/results/ihp-sg13g2/ssim_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -120,7 +120,9 @@ export CAP_MARGIN        = 20
 # Routing
 # ============================================================
 
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_prepare.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_antenna.tcl
+export ANTENNA_RATIO_MARGIN  = 10
 
 # ============================================================
 # Finish

@@ -7,4 +7,6 @@
 # ORFS clears the placement stage's DETAIL_PLACEMENT_ARGS by now.
 set ::env(DETAIL_PLACEMENT_ARGS) $::env(TOP_DETAIL_PLACEMENT_ARGS)
 source $::env(TOP_FLOW_DIR)/clock_fanout.tcl
+source $::env(TOP_FLOW_DIR)/clock_balance.tcl
+source $::env(TOP_FLOW_DIR)/clock_slew.tcl
 source $::env(FLOW_COMMON_DIR)/cts_repair.tcl

@@ -1,8 +1,9 @@
 # ============================================================
 # place_post.tcl
-# Port release, scan stitching and checks after global placement
+# Port release, register moves, scan stitching and checks
 # ============================================================
 
 source $::env(TOP_FLOW_DIR)/port_release.tcl
+source $::env(TOP_FLOW_DIR)/register_place.tcl
 source $::env(TOP_FLOW_DIR)/scan_stitch.tcl
 source $::env(FLOW_CHECK_SCRIPT)

@@ -80,3 +80,42 @@ foreach inst [$block getInsts] {
   dict set anchors $name $inst
 }
 puts "Port registers and gates beside the partitions: [dict size $anchors]"
+
+# ============================================================
+# Tile-store read capture registers
+# ============================================================
+
+# The single-port macro's outputs drive at most 64 fF, and its read path
+# leaves little of the cycle (6.45 ns clock to output at the slow corner).
+# Each capture register is fixed just outside the pin-side halo, in line
+# with the pin that drives it, and its clock gate at the centre of the
+# group.
+set pin_halo [expr {round(20.0 * $units)}]
+set captured {}
+foreach inst [$block getInsts] {
+  if {![string match u_tile_store/capture_buffer* [$inst getName]]} continue
+  set input [$inst findITerm D]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} continue
+
+  set pin   [$driver getBBox]
+  set sram  [[$driver getInst] getBBox]
+  set x     [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
+  set y     [expr {[$sram yMax] + $pin_halo}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  dict lappend captured [[$inst findITerm CLK] getNet] $inst
+}
+
+foreach net [dict keys $captured] {
+  set gate [[$net getFirstOutput] getInst]
+  set members [dict get $captured $net]
+  set xs [lmap inst $members { lindex [$inst getLocation] 0 }]
+  set ys [lmap inst $members { lindex [$inst getLocation] 1 }]
+  $gate setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+    [expr {[tcl::mathfunc::max {*}$ys] + [[$gate getMaster] getHeight] * 2}]
+  $gate setPlacementStatus FIRM
+}
+set count [tcl::mathop::+ {*}[lmap net [dict keys $captured] { llength [dict get $captured $net] }]]
+puts "Capture registers beside the SRAM pins: $count, [dict size $captured] clock gates"
