@@ -24,3 +24,8 @@ ssim_top_route_second,ssim_top,place,0.00,0.00,-0.04,,,519991,34bd946
 ssim_top_route_second,ssim_top,cts,-0.01,-0.01,0.10,,,591520,34bd946
 ssim_top_route_second,ssim_top,grt,0.050,0.00,0.100,0,,637673,34bd946
 ssim_top_route_second,ssim_top,signoff,-0.079,-0.102,0.001,0,0,637680,34bd946
+ssim_top_route_third,ssim_top,place,0.06,0.00,,,,,2d84b27
+ssim_top_route_third,ssim_top,cts,-0.15,-0.27,0.10,,,,2d84b27
+ssim_top_route_third,ssim_top,grt,0.055,0.00,0.100,0,,,2d84b27
+ssim_top_route_third,ssim_top,eco_before,-0.311,,0.034,,0,,2d84b27
+ssim_top_route_third,ssim_top,signoff,0.050,0.00,0.036,0,0,642151,2d84b27

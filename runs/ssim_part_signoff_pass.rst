@@ -62,3 +62,20 @@ Power                          15.10 mW              15.14 mW
 IR drop                        0.05%                 0.03%
 DRC, LVS, antennas             clean                 clean
 ============================== ===================== ======================
+
+Run with the current bench
+==========================
+
+The same layout was signed off again with the bench of commit bcea396
+(paced readouts and the register port's latency check) and the lock's
+new die-area goal: ``signoff run signoff/ssim_part.toml -j 4 --record
+--out build/so/part``, 13 minutes::
+
+   PASS  bench        15 of 15 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        1 of 1 items passed
+   SIGNOFF PASS ssim_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every figure of the record is unchanged (setup +0.01215 ns, hold
++0.027905 ns, power 15.137 mW). The control mutants went from 80% to
+85%: ``u_transform.issue`` stuck at 1 is now caught.

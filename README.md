@@ -11,14 +11,14 @@ from the memory release: each channel uses two two-port 256x32 banks.
 
 ![Top level routed: four partitions, spine, south region with the tile store](runs/ssim_top_route.png)
 
-**Status: the partition is signed off; the top is not.** `ssim_part`
-has SIGNOFF PASS (all 28 checks) for its layout of commit 44c1c42. Both
-levels are routed to GDS and have a complete sign-off report. The top's
-sign-off is OPEN: DRC, LVS, hold, gate simulation, crossings, IR drop,
-fanout and the partition's level pass, and three items stay open in
-`signoff/pending`: setup -0.079 ns at two lane endpoints, one SRAM output
-at 67.71 fF (limit 64) and one clock pin's slew at 152 ps (limit 150) at
-the typical corner. The RTL is frozen at commit b5115a6.
+**Status: both levels are signed off.** `ssim_part` has SIGNOFF PASS
+(29 checks on its layout of commit 44c1c42, run again with the bench of
+commit bcea396, `runs/ssim_part_signoff_pass.rst`) and `ssim_top` has
+SIGNOFF PASS (30 checks on its layout of commit 2d84b27 after the ECO
+stage, `runs/ssim_top_route_third.rst`), with the lock's goals met at
+both levels. Flat timing, scan flush, four-state simulation, update
+latency, floorplan and withdrawn-shape checks pass on the same layouts.
+`signoff/pending` is empty. The RTL is frozen at commit b5115a6.
 
 ## Targets and measured results
 
@@ -33,21 +33,22 @@ the typical corner. The RTL is frozen at commit b5115a6.
 | Channel between partition rows | at most 40 um | 37.4 um | `scripts/check_floorplan_top.tcl` |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.012 ns, hold +0.028 ns | `runs/ssim_part_signoff_pass.rst` (layout of 44c1c42) |
 | Partition IR drop, DRC, LVS, gate simulation | clean | 0.03%, clean, 24 of 24 | same |
-| Top setup slack, slow, extracted | at least 0 | -0.079 ns (2 of 7,907 endpoints) | `runs/ssim_top_route_second.rst` (layout of 34bd946) |
-| Top hold slack, extracted | at least 0 | +0.001 ns at fast, +0.055 ns at slow | same |
-| Top IR drop | at most 1.0% | 0.14% | same |
+| Top setup slack, slow, extracted | at least 0 | +0.050 ns | `runs/ssim_top_route_third.rst` (layout of 2d84b27 and its ECO) |
+| Top hold slack, extracted | at least 0 | +0.036 ns at fast, +0.217 ns at slow | same |
+| Top IR drop | at most 1.0% | 0.18% | same |
 | Top DRC, LVS, antennas, gate simulation, crossings | clean | clean | same |
-| Top electrical limits | none over | 1 SRAM output at 67.71 fF (64); clock slew 152 ps at 1 pin (150) | same |
+| Top electrical limits | none over | none; worst SRAM output 13.42 fF (64), worst clock pin slew 112.55 ps at typical (150) | same |
+| Die area (lock goals) | partition at most 946,900 um2, top at most 6,154,100 um2 | 946,890 and 6,154,017 um2 | sign-off `goals` at both levels |
 | Scan shift, 0011 flush through every chain | every chain | 2 of 2 (partition), 12 of 12 (top) | `scripts/scan_flush.sh` on both final netlists |
 | No unknown control output after reset | none | none at either level | `scripts/four_state.sh`, `make test` |
-| Flat timing across the hierarchy | at least 0 | setup -0.079 ns (the top's lane path), hold +0.001 ns | `runs/flat_timing_second.rst` |
+| Flat timing across the hierarchy | at least 0 | setup +0.038 ns (inside a partition), hold +0.024 ns | `runs/flat_timing_third.rst` |
 | Coverage, lines and branches | at least 90% | top 99.7% and 99.4%, partition 100% and 100% | sign-off `coverage`, also in CI |
-| Mutants | sign-off bars | pass at both levels | sign-off `mutants`, also in CI |
-| Sign-off at both levels | SIGNOFF PASS | partition PASS, top OPEN (3 items listed) | `signoff/pending` |
+| Mutants | sign-off bars | partition 100% all, 85% control; top 93.3% all, 85% control | sign-off `mutants`, also in CI |
+| Sign-off at both levels | SIGNOFF PASS | PASS at both levels | `runs/ssim_part_signoff_pass.rst`, `runs/ssim_top_route_third.rst` |
 
 Cell counts at synthesis of the frozen RTL, as sign-off's `design`
-check reads them (records of commit 44c1c42 for the partition and
-34bd946 for the top, `runs/signoff.csv`), are 22,404 for the partition
+check reads them (records of the partition at commit 44c1c42 and of
+the top at commit 2d84b27, `runs/signoff.csv`), are 22,404 for the partition
 (estimate 18,000) and 30,201 for the top without the partitions
 (estimate 13,000). The lanes are the cause: each evaluates its
 polynomials directly.
@@ -81,7 +82,8 @@ packages).
 | `make test` | the CI test command: model tests, bench with coverage and mutants at both levels, update latency, four-state simulation at both levels, partition through placement, top through synthesis, withdrawn-shape check, early sign-off at both levels |
 | `make signoff` | both levels to GDS from a clean checkout, the partition's views, the sign-off command at both levels (`--record`), scan flush at both levels, flat timing, four-state simulation, update latency and withdrawn-shape check; reports each step that failed |
 | `make part-final`, `make part-abstract` | partition to GDS, and its LEF and Liberty from the routed database, one corner a session |
-| `make top-final` | top level to GDS, with the partition's layout merged in |
+| `make top-final` | top level to GDS, with the partition's layout merged in (variant `base`) |
+| `make top-eco` | ECO on the routed top against sign-off's extraction of it, then GDS again (variant `eco`, which sign-off reads) |
 | `make memories` | memory list from the installed kit, without the withdrawn shape |
 
 Each stage reruns when the content of its inputs changes, not their
@@ -89,18 +91,20 @@ dates (`flow/common/stage.sh`).
 
 ## Open items
 
-`signoff/pending` holds each open sign-off item of the top with its
-figure and cause.
+Nothing is open in `signoff/pending`. What remains open or unchecked:
 
-* Top setup: -0.079 ns at two of the lanes' stage-1 products. The tile
-  store's lane registers are clocked 0.72 ns after the lanes' stage-1
-  registers (gated branches that the tree builder balances coarsely),
-  and the products' registers sit 0.85 ns of wire buffers from their
-  logic.
-* Top electrical: one tile-store SRAM output drives 67.71 fF against the
-  macro's 64 fF; the flow's repair does not buffer SRAM outputs.
-* Top clock slew: one leaf clock pin has 152 ps at the typical corner
-  (limit 150 ps).
+* The closing figures come from stage-by-stage runs in one build folder
+  (the partition's layout of commit 44c1c42, the top's of commit
+  2d84b27). One `make signoff` from a clean checkout, which rebuilds
+  both levels, has not been run since; CI (`make test`) runs on a clean
+  checkout but stops at placement and synthesis.
+* The top's scan stitching repeats about 15 lines of the partition's
+  (`flow/ssim_top/scan_stitch.tcl` against `flow/common/scan_stitch.tcl`).
+  Sharing them changes a partition stage key, so it waits for the next
+  partition rebuild.
+* The clock-slew split targets 140 ps at the slow corner, because the
+  flow loads no typical corner. It leaves the partitions' clock pins as
+  built (0.162 ns at the slow corner); sign-off does not limit them.
 * Mutant survivors. The main bench now kills `u_transform.issue` stuck
   at 1 (paced readouts in `echo_gaps` pause each partition across its
   last butterfly) and the register-side copy of the core reset without
