@@ -93,11 +93,12 @@ dates (`flow/common/stage.sh`).
 
 Nothing is open in `signoff/pending`. What remains open or unchecked:
 
-* The closing figures come from stage-by-stage runs in one build folder
-  (the partition's layout of commit 44c1c42, the top's of commit
-  2d84b27). One `make signoff` from a clean checkout, which rebuilds
-  both levels, has not been run since; CI (`make test`) runs on a clean
-  checkout but stops at placement and synthesis.
+* `make signoff` at commit e6c3ca3 in the working build folder found
+  every stage up to date with the committed inputs (content keys), gave
+  SIGNOFF PASS at both levels and passed every own check (40 minutes).
+  A rebuild from a clean checkout of the same commit (`make layout`)
+  gave bit-identical layouts (DEF, final netlist, views) at both levels;
+  sign-off itself was not run again on that copy.
 * The top's scan stitching repeats about 15 lines of the partition's
   (`flow/ssim_top/scan_stitch.tcl` against `flow/common/scan_stitch.tcl`).
   Sharing them changes a partition stage key, so it waits for the next
