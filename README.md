@@ -96,9 +96,11 @@ Nothing is open in `signoff/pending`. What remains open or unchecked:
 * `make signoff` at commit e6c3ca3 in the working build folder found
   every stage up to date with the committed inputs (content keys), gave
   SIGNOFF PASS at both levels and passed every own check (40 minutes).
-  A rebuild from a clean checkout of the same commit (`make layout`)
-  gave bit-identical layouts (DEF, final netlist, views) at both levels;
-  sign-off itself was not run again on that copy.
+  A rebuild from a clean checkout (`make layout`, then `make signoff`
+  at commit 04b0143) gave bit-identical layouts (DEF, final netlist,
+  views) at both levels and SIGNOFF PASS at both levels; the own checks
+  of that run were stopped unfinished, and passed on the identical
+  layouts in the working build folder.
 * The top's scan stitching repeats about 15 lines of the partition's
   (`flow/ssim_top/scan_stitch.tcl` against `flow/common/scan_stitch.tcl`).
   Sharing them changes a partition stage key, so it waits for the next
