@@ -204,6 +204,35 @@ check-withdrawn:
 	scripts/check_withdrawn.sh build
 
 # ------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------
+# GDS, LEF, Liberty by corner, netlists, SPEF by corner and the SDC of
+# both modes from each level's signed-off database, into build/handoff
+HANDOFF       := $(BUILD)/handoff
+HANDOFF_TOOLS := scripts/handoff.sh scripts/handoff_views.tcl scripts/handoff_lef.py scripts/handoff_lib.py \
+                 scripts/check_handoff.sh scripts/check_lef_gds.py scripts/check_liberty_ports.tcl scripts/check_withdrawn.sh
+HANDOFF_KEYS   = $(HANDOFF_TOOLS) signoff/$(1).toml flow/$(1)/$(1)_func.sdc flow/$(1)/$(1)_shift.sdc \
+                 $(addprefix $(2)/,6_final.odb 6_final.gds 6_final.sdc)
+
+.PHONY: handoff handoff-part handoff-top handoff-faults
+
+handoff: layout
+	@$(MAKE) handoff-part
+	@$(MAKE) handoff-top
+
+handoff-part:
+	@$(STAGE) $(HANDOFF)/stamps/ssim_part $(HANDOFF)/ssim_part/ssim_part.lef $(call HANDOFF_KEYS,ssim_part,$(PART_FINAL)) -- \
+	  scripts/handoff.sh ssim_part
+
+handoff-top:
+	@$(STAGE) $(HANDOFF)/stamps/ssim_top $(HANDOFF)/ssim_top/ssim_top.lef $(call HANDOFF_KEYS,ssim_top,$(TOP_FINAL)) -- \
+	  scripts/handoff.sh ssim_top
+
+# Each hand-off check on a damaged copy of the views must fail
+handoff-faults:
+	scripts/check_handoff_faults.sh
+
+# ------------------------------------------------------------
 # Clean
 # ------------------------------------------------------------
 clean:

@@ -1,0 +1,98 @@
+#!/usr/bin/env bash
+# ============================================================
+# check_handoff_faults.sh
+# Hand-off checks on damaged copies of the partition's views
+# ============================================================
+
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+views=build/handoff/ssim_part
+faults=build/handoff/faults
+libs="$(make -s -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/flow/ssim_part/config.mk" \
+          WORK_HOME="$root/build/ssim_part" print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')"
+
+if [[ ! -f $views/ssim_part.lef ]]; then
+    echo "check_handoff_faults: no views in $views, run make handoff-part first" >&2
+    exit 2
+fi
+rm -rf "$faults"
+
+missed=0
+
+# fault NAME EXPECTED-MESSAGE EDIT CHECK...
+# The edit damages a fresh copy of the views in faults/NAME; the check
+# must then fail and print the message.
+fault() {
+    local name="$1" says="$2" edit="$3"
+    shift 3
+    local copy=$faults/$name
+    mkdir -p "$copy"
+    cp "$views"/ssim_part.{lef,v} "$views/ssim_part_slow.lib" "$copy/"
+    ln -s "$root/$views/ssim_part.gds" "$copy/ssim_part.gds"
+    (cd "$copy" && eval "$edit")
+    local log=$copy/check.log
+    if "$@" > "$log" 2>&1; then
+        echo "check_handoff_faults: MISSED $name: the check passed"
+        missed=1
+    elif ! grep -q -- "$says" "$log"; then
+        echo "check_handoff_faults: MISSED $name: failed without '$says'"
+        tail -3 "$log"
+        missed=1
+    else
+        echo "check_handoff_faults: caught $name: $(grep -m1 -- "$says" "$log")"
+    fi
+}
+
+lef_check() {
+    "$PYTHON_EXE" scripts/check_lef_gds.py "$faults/$1/ssim_part.lef" "$faults/$1/ssim_part.gds" \
+        --netlist "$faults/$1/ssim_part.v" --supply-layer TopMetal1 "${@:2}"
+}
+lib_check() {
+    CHECK_DESIGN=ssim_part CHECK_LIB="$faults/$1/ssim_part_slow.lib" CHECK_NETLIST="$faults/$1/ssim_part.v" \
+        CHECK_LINK_LIBS="$libs" sta -no_splash -exit scripts/check_liberty_ports.tcl
+}
+
+# ============================================================
+# LEF against GDS and netlist
+# ============================================================
+
+fault lef_size "LEF outline" \
+    "sed -i 's/SIZE 1500 BY 631.26/SIZE 1500 BY 640/' ssim_part.lef" lef_check lef_size
+fault lef_pin_name "GDS label cell_valid" \
+    "sed -i 's/\\bcell_valid\\b/cell_valid_late/' ssim_part.lef" lef_check lef_pin_name
+fault lef_pin_layer "no GDS label inside" \
+    "awk '/PIN cell_valid\$/{p=1} p&&/LAYER Metal3/{sub(/Metal3/,\"Metal4\"); p=0} {print}' ssim_part.lef > edited && mv edited ssim_part.lef" \
+    lef_check lef_pin_layer
+fault lef_obstruction "Metal4: " \
+    "sed -i '/^    LAYER Metal4 ;\$/,+1d' ssim_part.lef" lef_check lef_obstruction
+fault lef_supply_layer "supply pin VDD" \
+    "true" lef_check lef_supply_layer --supply-layer TopMetal2
+fault lef_edges "on the east edge" \
+    "true" lef_check lef_edges --edges south west
+fault netlist_port "netlist port cell_valid" \
+    "sed -i '0,/input cell_valid;/s//input cell_valid_late;/' ssim_part.v" lef_check netlist_port
+
+# ============================================================
+# Liberty against the netlist
+# ============================================================
+
+fault lib_pin "cell_valid (input) is in the netlist" \
+    "sed -i 's/pin(\"cell_valid\")/pin(\"cell_valid_late\")/' ssim_part_slow.lib" lib_check lib_pin
+fault lib_direction "is input in the netlist, output" \
+    "awk '/pin\\(\"cell_valid\"\\)/{p=1} p&&/direction : input/{sub(/input/,\"output\"); p=0} {print}' ssim_part_slow.lib > edited && mv edited ssim_part_slow.lib" \
+    lib_check lib_direction
+
+# ============================================================
+# Withdrawn shape
+# ============================================================
+
+fault withdrawn "names RM_IHPSG13_2P_512x32_c2_bm_bist" \
+    "echo '// RM_IHPSG13_2P_512x32_c2_bm_bist' >> ssim_part.v" scripts/check_withdrawn.sh "$faults/withdrawn"
+
+if (( missed )); then
+    echo "check_handoff_faults: FAIL"
+    exit 1
+fi
+echo "check_handoff_faults: every damaged copy failed its check"

@@ -1,0 +1,117 @@
+#!/usr/bin/env bash
+# ============================================================
+# handoff.sh
+# Integration views of one level from its signed-off database
+# ============================================================
+
+set -euo pipefail
+
+level="$1"
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+case "$level" in
+    ssim_part) variant=base ;;
+    ssim_top)  variant=eco ;;
+    *) echo "handoff: unknown level $level" >&2; exit 2 ;;
+esac
+
+results=build/$level/results/ihp-sg13g2/$level/$variant
+out=build/handoff/$level
+work=build/handoff/work/$level
+orfs=(make -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/flow/$level/config.mk" WORK_HOME="$root/build/$level")
+
+for file in "$results/6_final.odb" "$results/6_final.gds" "$results/6_final.sdc"; do
+    if [[ ! -f "$file" ]]; then
+        echo "handoff: $file missing, run make layout first" >&2
+        exit 2
+    fi
+done
+
+rm -rf "$out" "$work"
+mkdir -p "$out" "$work"
+
+# ============================================================
+# Extraction
+# ============================================================
+
+# Sign-off's own extraction of the same database, one SPEF a corner
+extract=build/so/${level}_handoff_extract
+if ! signoff run "signoff/$level.toml" --only parasitics -j 3 --out "$extract" > "$work/extract.log" 2>&1; then
+    tail -5 "$work/extract.log"
+    echo "handoff: extraction failed" >&2
+    exit 1
+fi
+
+declare -A rc_corner=([slow]=slow_1p08V_125C [typ]=typ_1p20V_25C [fast]=fast_1p32V_m40C)
+for corner in slow typ fast; do
+    cp "$extract/parasitics/${rc_corner[$corner]}.spef" "$out/${level}_$corner.spef"
+done
+
+# ============================================================
+# Liberty, LEF and netlists
+# ============================================================
+
+# The model is timed without the SDC's driving cells, which
+# write_timing_model would count into every arc, and one corner a
+# session, since with several loaded each view gets the slow corner's
+# clock-to-output.
+sed '/^set_driving_cell /d' "$results/6_final.sdc" > "$work/timing_model.sdc"
+
+pids=()
+for corner in slow typ fast; do
+    "${orfs[@]}" run RUN_SCRIPT="$root/scripts/handoff_views.tcl" RUN_LOG_NAME_STEM="handoff_$corner" \
+        CORNERS="$corner" HANDOFF_TASK=corner HANDOFF_CORNER="$corner" \
+        HANDOFF_ODB="$root/$results/6_final.odb" HANDOFF_SPEF="$root/$out/${level}_$corner.spef" \
+        HANDOFF_SDC="$root/$work/timing_model.sdc" HANDOFF_OUT="$root/$work" \
+        > "$work/session_$corner.log" 2>&1 &
+    pids+=($!)
+done
+
+# ============================================================
+# SDC of both modes
+# ============================================================
+
+for mode in func shift; do
+    "${orfs[@]}" run RUN_SCRIPT="$root/scripts/handoff_views.tcl" RUN_LOG_NAME_STEM="handoff_$mode" \
+        CORNERS=slow HANDOFF_TASK=mode HANDOFF_MODE="$mode" \
+        HANDOFF_ODB="$root/$results/6_final.odb" HANDOFF_SPEF="$root/$out/${level}_slow.spef" \
+        HANDOFF_SDC="$root/flow/$level/${level}_$mode.sdc" HANDOFF_OUT="$root/$work" \
+        > "$work/session_$mode.log" 2>&1 &
+    pids+=($!)
+done
+
+failed=0
+for pid in "${pids[@]}"; do
+    wait "$pid" || failed=1
+done
+for log in "$work"/session_*.log; do
+    if (( failed )) || ! grep -q . "$log" || grep -q -E "^\[ERROR|^Error" "$log"; then
+        echo "handoff: $(basename "$log"):"
+        grep -E "ERROR|Error" "$log" | head -5 || true
+        failed=1
+    fi
+done
+if (( failed )); then
+    echo "handoff: a session failed (logs in $work)" >&2
+    exit 1
+fi
+
+mv "$work/${level}"_{slow,typ,fast}.lib "$work/${level}_func.sdc" "$work/${level}_shift.sdc" "$out/"
+mv "$work/$level.v" "$work/$level.pg.v" "$out/"
+
+# ============================================================
+# LEF and GDS
+# ============================================================
+
+cp "$results/6_final.gds" "$out/$level.gds"
+"$PYTHON_EXE" scripts/handoff_lef.py "$work/${level}_orfs.lef" "$out/$level.gds" "$out/$level.lef"
+for corner in slow typ fast; do
+    "$PYTHON_EXE" scripts/handoff_lib.py "$out/${level}_$corner.lib" "$out/$level.lef"
+done
+
+# ============================================================
+# Checks
+# ============================================================
+
+scripts/check_handoff.sh "$out" "$level"

@@ -1,0 +1,51 @@
+# ============================================================
+# handoff_views.tcl
+# One hand-off session: a corner's views or a mode's SDC
+# ============================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set design $::env(DESIGN_NAME)
+set out    $::env(HANDOFF_OUT)
+set task   $::env(HANDOFF_TASK)
+
+read_db $::env(HANDOFF_ODB)
+read_spef $::env(HANDOFF_SPEF)
+
+# ============================================================
+# Liberty of one corner, with LEF and netlists from the slow session
+# ============================================================
+
+if {$task eq "corner"} {
+  set corner $::env(HANDOFF_CORNER)
+  read_sdc $::env(HANDOFF_SDC)
+  set_propagated_clock [all_clocks]
+
+  # write_timing_model counts the source latency into the model
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -library_name ${design}_$corner -scene $corner $out/${design}_$corner.lib
+
+  if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out/${design}_orfs.lef
+
+    # The plain netlist leaves out physical-only cells, as the flow's does
+    write_verilog -remove_cells [find_physical_only_masters] $out/$design.v
+    write_verilog -include_pwr_gnd $out/${design}.pg.v
+  }
+}
+
+# ============================================================
+# SDC of one mode, resolved against the built tree
+# ============================================================
+
+if {$task eq "mode"} {
+  set mode $::env(HANDOFF_MODE)
+
+  # The port budgets then follow the built tree, as in sign-off
+  set ::clock_tree_built 1
+  read_sdc $::env(HANDOFF_SDC)
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $out/${design}_$mode.sdc
+}
