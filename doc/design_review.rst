@@ -12,79 +12,163 @@ Vetluga-SSIM scene generator: review
 
 The plan was reviewed from the requirements and the plan alone, by working
 concrete cases through it. Each finding below names the failing case, its
-severity, the fix now in the plan, and the test or run that covers it. The
-bench runs are those of ``tb/ssim_tb.sv``, named by their ``+test`` value.
+severity, the fix now in the plan or the flow, and the test or run that
+covers it. The bench runs are those of ``tb/ssim_tb.sv``, named by their
+``+test`` value. The faults that the layout and sign-off runs found after
+the review are listed in the same form in the last table.
 
 2. Findings
 ===========
 
 The findings of the first round are listed in the following table.
 
-==== ============================================ ======== ============================================ ===============================
+==== ============================================ ======== ============================================ ========================================
 ID   Failing case                                 Severity Fix                                          Covered by
-==== ============================================ ======== ============================================ ===============================
-R1   A one-cycle stall of one lane puts both      high     Lanes move in lock step. The router parks    ``contention`` run; SRAM
-     lanes' reads on one single-port SRAM for                the losing cell in a skid register and the   access assertion in the tile
-     the rest of the tile.                                   whole front end stalls one cycle.            store
+==== ============================================ ======== ============================================ ========================================
+R1   A one-cycle stall of one lane puts both      high     Lanes move in lock step. The router parks    ``contention`` run; SRAM access
+     lanes' reads on one single-port SRAM for the          the losing cell in a skid register and the   assertion in ``rtl/ssim_tile_store.sv``
+     rest of the tile.                                     whole front end stalls one cycle.
 R2   Contiguous beam ownership with a 16-row      medium   Partition p owns beams b mod 4 = p; lanes    ``workload`` (contention 0),
-     split sends both lanes to one partition                 take alternate groups of G rows, G set       ``contention``
-     every cycle (about 21,600 cycles a burst).              near the rows per beam.
-R3   A reset of one domain alone completes a      high     Each side gets a synchronized copy of the    ``reset_reg``,
-     handshake with reset data or performs a                 other's reset that holds its half idle;      ``reset_handshake_core``,
-     write of reset address and data.                        holding registers have no reset; outcomes    ``reset_both``
-                                                             stated in the interface.
-R4   Echo backpressure loses words already        high     Credit-based readout against reserved FIFO   ``echo_gaps``; FIFO overflow
-     cleared behind the read.                                entries; FIFO holds the round trip plus one. assertion
-R5   Scan shift resets the chains through the     medium   Reset synchronizers bypassed under           scan shift simulation (first
-     reset synchronizer's last stage.                        ``test_mode``; scan controls enter the       full pass)
-                                                             partition buffered, not registered.
+     split sends both lanes to one partition               take alternate groups of G rows, G set near  ``contention``
+     every cycle (about 21,600 cycles a burst).            the rows per beam.
+R3   A reset of one domain alone completes a      high     Each side gets a synchronized copy of the    ``reset_reg``, ``reset_handshake_core``,
+     handshake with reset data or performs a               other's reset that holds its half idle;      ``reset_both``
+     write of reset address and data.                      holding registers have no reset; outcomes
+                                                           stated in the interface.
+R4   Echo backpressure loses words already        high     Credit-based readout against reserved FIFO   ``echo_gaps``; ``fifo_no_overflow``
+     cleared behind the read.                              entries; the FIFO holds the round trip plus  assertion in
+                                                           one.                                         ``rtl/ssim_echo_collector.sv``
+R5   Scan shift resets the chains through the     medium   Reset synchronizers bypassed under           ``scripts/scan_flush.sh`` at both levels
+     reset synchronizer's last stage.                      ``test_mode``; scan controls enter the       (``make check-scan-part``, ``make
+                                                           partition buffered, not registered.          check-scan-top``)
 R6   A core reset in mid-burst leaves the tile    medium   Tile port closed after a core reset until    ``reset_core``, ``tile_last``
-     stream misaligned for every later tile.                 START; the source restarts at tile 0;
-                                                             ``tile_last`` checked with a sticky bit.
-R7   At 1,500 x 740 um the partition starts near  medium   Band height set from synthesis for 52%.      ``scripts/check_floorplan.py``
-     40%, not 52%.                                                                                          on the placed partition
-R8   The top logic does not fit at the foot of    medium   The spine is a logic region for the lanes    top placement run and its
-     the spine.                                              and arbiters; the south region holds the     density and timing report
-                                                             store, sequencer, FIFO and register port.
-R9   The single-port read leaves about 1.3 ns,    low      Read registers at the macro pins.            slow-corner timing at
-     not 2 ns.                                                                                              placement
-==== ============================================ ======== ============================================ ===============================
+     stream misaligned for every later tile.               START; the source restarts at tile 0;
+                                                           ``tile_last`` checked with a sticky bit.
+R7   At 1,500 x 740 um the partition starts near  medium   Band height set from synthesis for 52%.      ``scripts/check_floorplan.tcl`` in
+     40%, not 52%.                                                                                      ``make part-place`` (51.89% at commit
+                                                                                                        44c1c42)
+R8   The top logic does not fit at the foot of    medium   The spine is a logic region for the lanes    ``runs/ssim_top_place.rst``;
+     the spine.                                            and arbiters; the south region holds the     ``scripts/check_floorplan_top.tcl``
+                                                           store, sequencer, FIFO and register port.
+R9   The single-port read leaves about 1.3 ns,    low      Read registers at the macro pins.            ``scripts/check_floorplan_top.tcl``
+     not 2 ns.                                                                                          (capture registers within 60 um);
+                                                                                                        sign-off ``slack`` in
+                                                                                                        ``runs/ssim_top_route_third.rst``
+==== ============================================ ======== ============================================ ========================================
 
 The second round's cases are listed in the following table.
 
-==== ============================================ ======== ============================================ ===============================
+==== ============================================ ======== ============================================ ========================================
 ID   Failing case                                 Severity Fix                                          Covered by
-==== ============================================ ======== ============================================ ===============================
-S1   Words of legal magnitude per component       high     Butterfly outputs saturate and set a sticky  ``saturate`` run; model tests
-     (32,000 + j32,000 against its negative)                 ``ERRORS.SATURATED``; the interface limits
-     wrap inside the transform's rotation.                   each word's magnitude, not its components,
-                                                             to 32,000.
-S2   The other domain's reset copy, applied       high     The copy is asserted and released on the     ``reset_reg``,
-     asynchronously, clears a write strobe                   receiving clock and acts as a synchronous    ``reset_handshake_core``
-     inside the register file's setup window, or             clear of that half of the handshake.
-     drops ``reg_ack`` mid-cycle.
-S3   A burst from idle cannot preload and takes   high     The last stage finishes beam by beam and     ``workload`` prints both
-     13,891 cycles from its first beat; the                  the collector reads each beam once done,     figures and fails either
-     between-bursts measurement hides it.                    pausing that partition's butterflies         above 13,500
-                                                             (13,443 cycles from the first beat).
-S4   A START while busy is acknowledged and       medium   One START is queued during a burst or the    ``registers``
-     lost, so the preloaded tiles hang the                   clear; a further one sets START_OVERRUN.
-     stream; settings written mid-burst change               Settings load into the active copy when a
-     the running burst.                                      burst begins accumulating.
-S5   A cell beyond bin 63 or beam 31 lands in     medium   Such a cell is not accumulated; the lane     ``range`` run; model tests
-     bin 0 or beam 0 by truncation.                          keeps the sum's high bits to detect it.
-==== ============================================ ======== ============================================ ===============================
+==== ============================================ ======== ============================================ ========================================
+S1   Words of legal magnitude per component       high     Butterfly outputs saturate and set a sticky  ``saturate`` run;
+     (32,000 + j32,000 against its negative) wrap          ``ERRORS.SATURATED``; the interface limits   ``tests/test_model.py``
+     inside the transform's rotation.                      each word's magnitude, not its components,
+                                                           to 32,000.
+S2   The other domain's reset copy, applied       high     The copy is asserted and released on the     ``reset_reg``, ``reset_handshake_core``
+     asynchronously, clears a write strobe inside          receiving clock and acts as a synchronous
+     the register file's setup window, or drops            clear of that half of the handshake.
+     ``reg_ack`` mid-cycle.
+S3   A burst from idle cannot preload and takes   high     The last stage finishes beam by beam and the ``workload`` prints both figures and
+     13,891 cycles from its first beat; the                collector reads each beam once done, pausing fails either above 13,500
+     between-bursts measurement hides it.                  that partition's butterflies (13,443 cycles
+                                                           from the first beat in the budget, 13,417
+                                                           measured, ``runs/signoff.csv``).
+S4   A START while busy is acknowledged and lost, medium   One START is queued during a burst or the    ``registers``
+     so the preloaded tiles hang the stream;               clear; a further one sets START_OVERRUN.
+     settings written mid-burst change the                 Settings load into the active copy when a
+     running burst.                                        burst begins accumulating.
+S5   A cell beyond bin 63 or beam 31 lands in bin medium   Such a cell is not accumulated; the lane     ``range`` run; ``tests/test_model.py``
+     0 or beam 0 by truncation.                            keeps the sum's high bits to detect it.
+==== ============================================ ======== ============================================ ========================================
 
 The first synthesis and placement gave one more case, listed below.
 
-==== ============================================ ======== ============================================ ===============================
+==== ============================================ ======== ============================================ ========================================
 ID   Failing case                                 Severity Fix                                          Covered by
-==== ============================================ ======== ============================================ ===============================
-P1   The lanes synthesize to 11,851 cells each    medium   The lanes sit in the upper south region;     ``runs/ssim_top_place.rst``
-     against 3,000 planned, and with the router              the router's arbiters stay in the spine and  (WNS -0.02 ns);
-     need about 308,000 um2, more than the spine             its output registers are anchored beside     ``scripts/check_floorplan_top.tcl``
-     holds beside the port bands.                            each partition's port.
-==== ============================================ ======== ============================================ ===============================
+==== ============================================ ======== ============================================ ========================================
+P1   The lanes synthesize to 11,851 cells each    medium   The lanes sit in the upper south region; the ``runs/ssim_top_place.rst`` (WNS
+     against 3,000 planned (commit 139b455), and           router's arbiters stay in the spine and its  0.00 ns, development run -0.02 ns);
+     with the router need about 294,000 um2 at             output registers are anchored beside each    ``scripts/check_floorplan_top.tcl``
+     the frozen RTL (plan, section 8.2), more              partition's port.
+     than the spine holds beside the port bands.
+==== ============================================ ======== ============================================ ========================================
+
+The layout and sign-off runs found the faults below after the review.
+Each was fixed in the flow or the bench, and F1 in the RTL at the
+freeze commit b5115a6.
+
+==== ============================================ ======== ============================================ ========================================
+ID   Failing case                                 Severity Fix                                          Covered by
+==== ============================================ ======== ============================================ ========================================
+F1   Registers with an asynchronous reset behind  high     Every clock gate is open while its domain's  sign-off ``gatesim``, 24 of 24
+     a shut clock gate never see a reset edge, so          reset is active, except the two in front of  (``runs/ssim_part_signoff_second.rst``,
+     gate simulation from random power-up states           the register bridge's holding registers (RTL ``runs/ssim_part_signoff_pass.rst``);
+     fails.                                                of commit b5115a6).                          ``scripts/four_state.sh``
+F2   The partition's reset reaches its 1,388      medium   The reset tree is sized up to                ``runs/ssim_part_route_margins.rst``;
+     flops through a tree of ``sg13g2_buf_1``              ``sg13g2_buf_4`` before the repair after the sign-off ``slack``
+     seven levels deep, and recovery misses by             clock tree (``flow/common/cts_repair.tcl``).
+     0.044 ns at sign-off.
+F3   Hold at the partition's bank data inputs,    medium   Repair margins of 0.10 ns for hold and setup ``runs/ssim_part_route_margins.rst``
+     repaired to the flow's 0.05 ns margin,                (setup 0.15 ns since commit fe998fe), 30%    (+0.021 ns)
+     misses by 0.023 ns at sign-off's fast corner          for slew and 20% for capacitance
+     after detailed routing.                               (``flow/ssim_part/config.mk``).
+F4   A clock gate enable drives a single load     low      Repeaters on every net longer than 400 um    ``runs/ssim_part_route_wires.rst``;
+     690 um away with no repeater and breaks the           after the clock tree (``MAX_WIRE_LENGTH``,   sign-off ``electrical``
+     slew limit.                                           ``flow/common/cts_repair.tcl``).
+F5   Every repair estimates wires at nominal      high     The repairs at both levels read wire         ``runs/ssim_part_signoff_pass.rst``;
+     capacitance, while sign-off extracts at               estimates scaled to sign-off's corners       ``runs/ssim_top_route_second.rst``
+     x 1.12 (slow) and x 0.88 (fast). The                  (``flow/common/signoff_rc.tcl``, commit
+     partition missed setup by 0.232 ns and the            44c1c42).
+     top hold by 0.047 ns.
+F6   The top's flow SDC frees ``scan_en`` for the medium   No setup check from ``scan_en`` in the flow  ``runs/ssim_top_route_first.rst``
+     shift paths' hold repair, and so times                SDC; its hold is still repaired
+     ``scan_en`` at the functional period into             (``flow/ssim_top/ssim_top_flow.sdc``).
+     every scan flop and partition (-1.63 ns,
+     2,019 endpoints).
+F7   Repeaters that the long-wire repair puts     medium   The repair after the tree sets the top's     ``runs/ssim_top_route_first.rst``
+     over a partition fail detailed placement              displacement limits again
+     after the clock tree (DPL-0036), because              (``flow/ssim_top/cts_post.tcl``).
+     ORFS clears the placement stage's arguments.
+F8   Eleven gated clock tree roots each drive 16  medium   Each such root gets two buffers of its own   ``runs/ssim_top_route_second.rst``;
+     leaf buffers, over the fanout limit of 8.             type, eight loads each                       sign-off ``electrical``
+                                                           (``flow/ssim_top/clock_fanout.tcl``).
+F9   The global placer puts the tile store's read medium   Each capture register is fixed 20 um above   ``scripts/check_floorplan_top.tcl``
+     capture registers up to 915 um from their             its macro in line with its pin               (fails on the layout of commit 34bd946,
+     SRAM pins, and SRAM outputs drive up to               (``flow/ssim_top/port_anchor.tcl``). The     ``runs/own_checks_fail.rst``);
+     68.66 fF against 64 fF.                               distance check first allowed 50 um and       ``runs/ssim_top_route_third.rst``
+                                                           failed on four legalized registers, so it    (13.42 fF)
+                                                           allows 60 um, about 12 fF of wire.
+F10  The lanes' stage-1 products miss setup       medium   Stage-1 registers move to the gate on their  ``runs/ssim_top_route_third.rst``
+     (-0.319 ns at commit 8f823bb, -0.079 ns at            D pin and lane input registers to their      (+0.050 ns);
+     34bd946). The placer draws 183 stage-1                loads                                        ``runs/flat_timing_third.rst``
+     registers up to 1.3 mm from their logic, and          (``flow/ssim_top/register_place.tcl``);
+     a lane's input registers are clocked up to            gated branches more than 0.15 ns below the
+     0.39 ns after its stage-1 registers.                  median are padded
+                                                           (``flow/ssim_top/clock_balance.tcl``).
+F11  Sign-off limits clock slew at the typical    low      Clock nets whose sinks exceed 140 ps at the  ``runs/ssim_top_third_attempts.rst``;
+     corner, which the flow does not load; one             slow corner are split, with buffers at the   ``runs/ssim_top_route_third.rst``
+     leaf pin reads 152.22 ps against 150 ps.              loads' pin positions; nets to a partition's  (112.55 ps)
+                                                           clock pin stay as built
+                                                           (``flow/ssim_top/clock_slew.tcl``). Buffers
+                                                           at the instance origins first gave 1.738 ns
+                                                           at a partition.
+F12  Clock balance buffers and their nets share   medium   The new nets are named                       ``runs/ssim_top_third_attempts.rst``;
+     names, so sign-off's extraction leaves two            ``clock_balance_net_*``.                     ``make top-eco`` in
+     nets without parasitics and the ECO stops.                                                         ``runs/ssim_top_route_third.rst``
+F13  The ECO reads the routed database from disk  medium   The ECO routes globally with the flow's      ``runs/ssim_top_third_attempts.rst``;
+     without global routes, and the first setup            layer settings before it reads sign-off's    ``runs/ssim_top_route_third.rst``
+     repair stops (RSZ-0074).                              parasitics (``flow/ssim_top/eco.tcl``).
+F14  Two enables of the collector's FIFO clock    medium   ECO stage on the routed database against     ``runs/ssim_top_route_third.rst``
+     gates, fed from ``echo_ready``, miss setup            sign-off's extraction (``make top-eco``):    (+0.050 ns)
+     by 0.311 ns with sign-off's parasitics on             three buffers removed, three inserted and
+     the routed base layout.                               two cells resized.
+F15  Two mutants survive the bench:               medium   Paced readouts in ``echo_gaps`` pause each   sign-off ``mutants``, control 85% at
+     ``u_transform.issue`` stuck at 1, and the             partition across its last butterfly, and     both levels
+     register-side copy of the core reset without          every register transfer's acknowledge        (``runs/ssim_part_signoff_pass.rst``,
+     its reset.                                            latency is checked (bench of commit          ``runs/ssim_top_route_third.rst``)
+                                                           bcea396).
+==== ============================================ ======== ============================================ ========================================
 
 Checked and found sound in the first round: the five-cycle update latency
 and its three forwarding sources, the parity bank mapping, the stage-major

@@ -343,14 +343,19 @@ any time. No word is lost or repeated.
 ----------------
 
 With the tile source always valid, the echo sink always ready and no lane
-contention (section 6.4), the following bounds hold.
+contention (section 6.4), the following bounds hold. The measured column
+gives the ``clk_core`` cycles of the testbench's ``workload`` run on the
+signed-off design (``bench_burst_cycles`` and
+``bench_isolated_burst_cycles`` in ``runs/signoff.csv``, from the sign-off
+runs of ``runs/ssim_part_signoff_pass.rst`` and
+``runs/ssim_top_route_third.rst``).
 
-======================================================== ===========
-Measurement                                              Bound
-======================================================== ===========
-last echo word of one burst to that of the next burst    13,500
-first tile beat to last echo word of a burst from idle   13,500
-======================================================== ===========
+======================================================== =========== ===========
+Measurement                                              Bound       Measured
+======================================================== =========== ===========
+last echo word of one burst to that of the next burst    13,500      12,908
+first tile beat to last echo word of a burst from idle   13,500      13,417
+======================================================== =========== ===========
 
 6.4 Lane grouping and contention
 --------------------------------
@@ -408,10 +413,19 @@ Transform component beyond 16 bits                    Saturated; ``ERRORS.SATURA
 ============
 
 With ``test_mode`` high every reset synchronizer output follows its reset
-pin, and every clock gate is open while ``scan_en`` is high. Scan shift runs both clocks at 25 MHz with ``scan_en`` and
-``test_mode`` high. Chains are stitched in the layout: chains 0 to 7 run
-through the partitions (two each), chains 8 to 10 through the top's
-``clk_core`` flip-flops, and chain 11 through its ``clk_reg`` flip-flops.
+pin, and every clock gate is open while ``scan_en`` is high. Scan shift
+runs both clocks at 25 MHz with ``scan_en`` and ``test_mode`` high. Chains
+are stitched in the layout. Their lengths in the signed-off netlists, as
+``scripts/scan_flush.sh`` traces and flushes them (``make signoff`` at
+commit e6c3ca3), are given below.
+
+================= ================================ ==========
+Chains            Flip-flops                       Length
+================= ================================ ==========
+0 to 7            partitions, two chains each      694
+8 to 10           top, ``clk_core``                1,210
+11                top, ``clk_reg``                 85
+================= ================================ ==========
 
 9. Timing at the ports
 ======================
@@ -470,4 +484,5 @@ A read clears the word behind it, so every sample is read exactly once.
 ``rd_req`` for a local beam may be raised only when ``xf_beams_done`` is
 above that beam, and it pauses the partition's butterflies for that cycle.
 The update latency, from a cell in the port register to the write of its
-updated word, is 5 cycles against a limit of 8.
+updated word, is 5 cycles against a limit of 8 (``scripts/check_latency.sh``,
+run by ``make test`` and ``make signoff``).

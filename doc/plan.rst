@@ -26,7 +26,9 @@ different partitions.
 
 The ports, registers and the exact arithmetic are given in the interface
 document (``doc/interface.rst``). This document gives the structure,
-timing budgets, memories, floorplan and clocking.
+timing budgets, memories, floorplan and clocking. Chip integration is
+covered in ``doc/integration.rst`` and the memory rebank in
+``doc/rebank.rst``.
 
 2. Targets
 ==========
@@ -82,11 +84,11 @@ Synthesis of the frozen RTL (commit b5115a6) gives the counts below, as
 sign-off's ``design`` check reads them from the synthesized netlists
 (figure ``synth_cells``, every mapped cell with scan flops and SRAMs).
 They come from the sign-off records of the partition at commit 44c1c42
-and of the top at commit 34bd946 (``runs/signoff.csv``). The partition
+and of the top at commit 2d84b27 (``runs/signoff.csv``). The partition
 is 24% over its estimate. The top is more than twice its estimate
-because each lane evaluates its polynomials directly, with about 1,500
-partial-product bits a cell, where the estimate assumed 3,000 cells a
-lane.
+because each lane evaluates its polynomials directly. The synthesis
+report of the top's signed-off layout (commit 2d84b27) gives 11,611
+cells a lane, where the estimate assumed 3,000.
 
 =============== ============== ============== =======================
 Level           Estimate       Synthesized    Largest units
@@ -104,7 +106,8 @@ lanes are built.
 
 The two-port 512x32 macro has been withdrawn from the memory release. Each
 partition holds each channel's 512 words in two two-port 256x32 banks
-instead, sixteen banks in all, at the same update latency.
+instead, sixteen banks in all, at the same update latency. The macros are
+listed below, with their sizes from the ``SIZE`` lines of the kit's LEF.
 
 =============================== ======= ======== ==================== ===========
 Macro                           Count   Level    Size (um)            Use
@@ -138,7 +141,8 @@ cells per cycle from the full buffer: lane 0 takes the even groups of G
 rows and lane 1 the odd groups, and lane 1 reads its cells with the lowest
 index bit inverted, so in every cycle the lanes read different SRAMs. Each
 SRAM output goes straight into a register, because the single-port macro's
-clock-to-output is 6.45 ns at the slow corner.
+clock-to-output is 6.45 ns at the slow corner (the kit's Liberty,
+``slow_1p08V_125C``).
 
 The lanes evaluate the polynomials in a fixed pipeline and stay in lock
 step. When both lanes' cells of a cycle go to one partition, the router
@@ -164,7 +168,9 @@ Edge   Action
 5      sum written through port B
 ====== ======================================================================
 
-The latency is 5 cycles against a limit of 8. A cell at edge 4 can meet up
+The latency is 5 cycles against a limit of 8, as measured by
+``scripts/check_latency.sh`` (``FIGURE update_latency 5``, in ``make
+test`` and ``make signoff``). A cell at edge 4 can meet up
 to three older updates of its word that its read did not see: the sum
 register, and two write-delay registers, youngest first. The oldest covers
 a read and a write of one word on the same edge, which the kit model
@@ -227,6 +233,13 @@ During the readout a partition is read for 64 cycles out of every 256 and
 has the other 192 cycles to finish its next beam, which needs 64, so the
 readout never waits for the transform after the first beam.
 
+The bench's ``workload`` run measures 12,908 cycles between last echo
+words and 13,417 cycles for the burst from idle, 592 and 83 cycles inside
+the bound (``bench_burst_cycles`` and ``bench_isolated_burst_cycles`` in
+``runs/signoff.csv``, written by the sign-off runs of
+``runs/ssim_part_signoff_pass.rst`` and ``runs/ssim_top_route_third.rst``).
+They are 23 and 26 cycles below the budget.
+
 7. Clocks, resets and modes
 ===========================
 
@@ -252,19 +265,36 @@ chains, and no chain ends on a synchronizer's first stage. Under
 
 The chains are stitched in the layout after global placement, in the
 order of the cells' positions. The partition has two chains of 694 scan
-flops (``scan_in[1:0]``, ``runs/ssim_part_place_scan.rst``); at the top,
-chains 0 to 7 run through the four partitions, chains 8 to 10 take the
-top's 3,630 ``clk_core`` flops (1,210 each) and chain 11 its 85
-``clk_reg`` flops (scan stitching log of the top at commit 34bd946). The flow times the stitched
-shift paths with ``scan_en`` free, so that their hold is repaired; sign-off
-holds it by case analysis in each mode.
+flops (``scan_in[1:0]``); at the top, chains 0 to 7 run through the four
+partitions, chains 8 to 10 take the top's 3,630 ``clk_core`` flops (1,210
+each) and chain 11 its 85 ``clk_reg`` flops. These are the chain lengths
+that ``scripts/scan_flush.sh`` traces and flushes in the signed-off
+netlists of both levels (``make check-scan-part`` and ``make
+check-scan-top`` in ``make signoff`` at commit e6c3ca3). The flow times
+the stitched shift paths with ``scan_en`` free, so that their hold is
+repaired, but it has no setup check from ``scan_en`` itself, which is a
+constant in both sign-off modes (``runs/ssim_top_route_first.rst``, Run).
+Sign-off holds ``scan_en`` by case analysis in each mode.
 
 The partitions' views carry their clock insertion delay (1.62 to 2.14 ns
-at the slow corner in the views of the signed-off partition, commit
-44c1c42), and the top's clock tree builder reaches each partition's clock
-pin earlier by about that much: in the first routed top (commit
-8f823bb), ``u_part0``'s clock pin is reached at 1.58 ns and the router's
-output registers beside it at 3.70 ns (flow timing, slow corner).
+at the slow corner, the clock tree paths of ``ssim_part_slow.lib`` from
+``make part-abstract`` at commit 44c1c42), and the top's clock tree
+builder reaches each partition's clock pin earlier by about that much. In
+the signed-off layouts the partitions' flops are clocked 0.19 to 0.33 ns
+before the top's flops at the slow corner, and every path across a
+partition's edge keeps at least +0.056 ns of hold
+(``runs/flat_timing_third.rst``, Diagnosis).
+
+After the tree the top's flow gives each gated-tree root that drives 16
+leaf buffers two buffers of eight loads (``runs/ssim_top_route_second.rst``).
+It then pads any gated branch of ``clk_core`` more than 0.15 ns below the
+median and splits any clock net whose sinks exceed 140 ps of slew at the
+slow corner, leaving the nets to the partitions' clock pins as built
+(``runs/ssim_top_route_third.rst``). The slew target is set at the slow
+corner because sign-off limits clock slew at the typical corner, which the
+flow does not load. The signed-off top has a clock latency of 3.76 ns, a
+skew of 0.54 ns and a worst clock pin slew of 112.55 ps at the typical
+corner (``runs/ssim_top_route_third.rst``, Figures).
 
 The register port is crossed by a four-phase handshake with two-stage
 synchronizers both ways. Address, write data and read data are held stable
@@ -289,17 +319,20 @@ The partition is about 1,500 x 640 um. Two banks sit along the north edge
 (R0, pins facing south) and two along the south edge (MX, pins facing
 north), channel 0 in the west half and channel 1 in the east half, so the
 two banks of a channel face each other across a logic band with their bits
-aligned. The band's height is set from the synthesized area for a start
-utilization of 52%. After scan replacement the cells cover 282,469 um2
-(``runs/ssim_part_place_first.rst``, commit b59de48),
+aligned. The band's height was set from the first synthesized area for a
+start utilization of 52%. After scan replacement the cells covered
+282,469 um2 (``runs/ssim_part_place_first.rst``, RTL of commit b59de48),
 so the core needs 282,469 / 0.52 = 543,210 um2 outside the four banks
 (385,067 um2), 928,277 um2 in all. Over the core width of 1,490.4 um, set
 by two banks side by side and a channel, that is 622.8 um, or 165 rows of
-3.78 um (623.7 um). The die is 1,500 x 631.26 um, the band between the
-bank rows is 349.76 um high, and the start utilization is 51.9%. The butterfly sits in the middle of the band, and the
-ports lie on the east edge at the band. The power grid uses Metal5 and
-TopMetal1, with Metal5 straps crossing the banks' Metal4 supply pins, and
-the partition's supply pins are on TopMetal1.
+3.78 um (623.7 um). The die is 1,500 x 631.26 um (946,890 um2, with a core
+of 929,562 um2, ``runs/signoff.csv``), and the band between the bank rows
+is 349.76 um high. On the frozen RTL the cells cover 282,542 um2 and the
+start utilization is 51.89% (``scripts/check_floorplan.tcl`` in ``make
+part-place``, layout of commit 44c1c42). The butterfly sits in the middle
+of the band, and the ports lie on the east edge at the band. The power
+grid uses Metal5 and TopMetal1, with Metal5 straps crossing the banks'
+Metal4 supply pins, and the partition's supply pins are on TopMetal1.
 
 8.2 Top
 -------
@@ -307,16 +340,19 @@ the partition's supply pins are on TopMetal1.
 The outline follows from the partition: the width is two partitions,
 the spine and two 20 um edges (2 x 1,500 + 300 + 40 = 3,340 um), and the
 height is two partitions, the 40 um channel, the 500 um south region and
-two edges (2 x 631.26 + 40 + 500 + 40 = 1,842.52 um), a ratio of 1.81:1.
+two edges (2 x 631.26 + 40 + 500 + 40 = 1,842.52 um), a ratio of 1.81:1
+and 6,154,017 um2 (``die_area_um2`` in ``runs/signoff.csv``).
 The partitions stand in two rows of two. The west pair is placed R0 and the
 east pair MY, so every port edge faces a central spine about 300 um wide.
-The channel between the rows is 40 um and carries no logic. The spine holds
-the router's arbiters, and the router's output registers and the
-collector's input registers sit beside each partition's port. The two
-lanes and the router, at about 300,000 um2 (133,000 um2 a lane and
-28,900 um2 for the router in the top's synthesis at commit 34bd946), do
-not fit in the spine and
-are placed in the upper part of the south region, below its foot. A
+The channel between the rows is set at 40 um and carries no logic. Once
+the partitions are snapped to the placement grid it measures 37.38 um
+(``scripts/check_floorplan_top.tcl`` on the layout of commit 2d84b27). The
+spine holds the router's arbiters, and the router's output registers and
+the collector's input registers sit beside each partition's port. The two
+lanes and the router, at about 294,000 um2 (132,550 um2 a lane and
+28,903 um2 for the router in the synthesis report of the top at commit
+2d84b27), do not fit in the spine and are placed in the upper part of the
+south region, below its foot (``runs/ssim_top_place.rst``). A
 south region about 500 um high holds the tile-store SRAMs (pins facing
 north) on either side of the stream pins, with the tile store logic,
 sequencer, collector FIFO and register port between them. The register
@@ -333,21 +369,54 @@ interface block's order: ``tile_valid``, ``tile_ready``, ``tile_last``,
 =============
 
 The RTL is frozen at commit b5115a6: the first full pass of both levels
-to GDS and sign-off called for no further change to ``rtl/``. Later
-changes to the design go through an ECO on the frozen database, with any
-RTL change as a patch that make applies to a copy. The outline is fixed
-with it: the top's die is 3,340 x 1,842.52 um (6.154 mm2), derived in
-section 8.2 from the partition's 1,500 x 631.26 um, which its start
-utilization of 52% sets (section 8.1).
+to GDS and sign-off called for no further change to ``rtl/``, and none
+has been made since. Closure after the freeze was done in the flow. The
+repairs of both levels read sign-off's extraction corners, and the top's
+routed database is repaired by an ECO stage (``make top-eco``) against
+sign-off's extraction of it. The outline is fixed with the RTL, and the
+top's die is 3,340 x 1,842.52 um (6.154 mm2), derived in section 8.2 from
+the partition's 1,500 x 631.26 um, which its start utilization of 52%
+sets (section 8.1).
+
+Both levels are signed off, with the results below.
+
+=============== ================== ============ ========= ========= ===================================
+Level           Layout             Result       Setup     Hold      Record
+=============== ================== ============ ========= ========= ===================================
+``ssim_part``   commit 44c1c42     SIGNOFF PASS +0.012 ns +0.028 ns ``runs/ssim_part_signoff_pass.rst``
+``ssim_top``    commit 2d84b27,    SIGNOFF PASS +0.050 ns +0.036 ns ``runs/ssim_top_route_third.rst``
+                ECO stage
+flat            both layouts       PASS         +0.038 ns +0.024 ns ``runs/flat_timing_third.rst``
+=============== ================== ============ ========= ========= ===================================
+
+The partition passed 29 checks, run again with the bench of commit
+bcea396, and the top passed 30. Setup is at the slow corner and hold is
+the worst at any corner, with sign-off's extraction.
 
 10. Risks
 =========
 
-The accumulator loop is the critical path of the partition. The rebank
-adds a bank select and a second forwarding source to it, and its macros
-block Metal1 to Metal4 with all pins on one edge. At the top, the beam
-router fans both lanes out to four partitions across the spine, and both
-streams, held to the south edge, pull the tile store and collector away
-from the partitions. The single-port SRAM read (6.45 ns at slow) leaves
-about 1.3 ns after uncertainty, derates and scan setup, so its read
-registers are placed at the macro pins.
+The risks that the plan carried into the layout, and how each came out,
+are given below.
+
+* The accumulator loop was expected to be the critical path of the
+  partition, because the rebank adds a bank select and a second
+  forwarding source to it and its macros block Metal1 to Metal4 with all
+  pins on one edge. In flat timing the partition's tightest path is the
+  sine table lookup instead (``u_cell_input/index0`` to
+  ``u_rotator/table_value``, +0.038 ns, ``runs/flat_timing_third.rst``),
+  and the partition's own sign-off reads +0.012 ns
+  (``runs/ssim_part_signoff_pass.rst``).
+* At the top, the beam router fans both lanes out to four partitions
+  across the spine, and both streams, held to the south edge, pull the
+  tile store and collector away from the partitions. The top's own worst
+  path in flat timing is the lanes' stage-1 product at +0.067 ns
+  (``runs/flat_timing_third.rst``), after the stage-1 and lane input
+  registers were moved to their logic (``runs/ssim_top_route_third.rst``).
+* The single-port SRAM read (6.45 ns at slow) leaves about 1.3 ns after
+  uncertainty, derates and scan setup, so its read registers must sit at
+  the macro pins. The global placer first put them up to 915 um away
+  (``runs/own_checks_fail.rst``). Each is now fixed 20 um above its macro
+  in line with its pin, ``scripts/check_floorplan_top.tcl`` holds each
+  within 60 um, and the most loaded SRAM output carries 13.42 fF of its
+  64 fF (``runs/ssim_top_route_third.rst``).
