@@ -22,7 +22,8 @@ The chip places the block from ``build/handoff/ssim_top/``:
 ``ssim_top_{slow,typ,fast}.lib``, ``ssim_top_{slow,typ,fast}.spef`` and
 ``ssim_top_{func,shift}.sdc``. The partition's set is in
 ``build/handoff/ssim_part/``. Figures without another source are read
-from these views, as written by ``make handoff`` at commit c72f7df.
+from these views, as written by ``make handoff`` in the release run at
+commit c72f7df (``runs/release_1_0.rst``).
 
 2. Signal pins
 ==============
@@ -229,7 +230,8 @@ view models the shift mode.
 
 The twelve chains are stitched in the layout. Their lengths in the
 signed-off netlists, as ``scripts/scan_flush.sh`` traced and flushed them
-in ``make signoff`` at commit e6c3ca3, are given in the following table.
+in the release run's ``make signoff`` (``runs/release_1_0.rst``), are given
+in the following table.
 
 ========== ========== ========== ========================================
 Chains     Clock      Length     Flip-flops
@@ -296,9 +298,9 @@ ssim_part VSS   2.0%   0.029% (0.35 mV) ``delaybuf_46_clk_core``
 The top figures are from the sign-off of the top, layout of 2d84b27
 after its ECO (``runs/ssim_top_route_third.rst``), and the partition's
 from the sign-off of its layout of 44c1c42
-(``runs/ssim_part_signoff_pass.rst``). The reports read here,
-``build/so/top/report.json`` and ``build/so/part/report.json``, were
-written by ``make signoff`` at commit e6c3ca3 on the same layouts.
+(``runs/ssim_part_signoff_pass.rst``). The release run's sign-off of the
+same layouts at commit c72f7df gave the same drops at both levels and
+on both rails (``runs/release_1_0.rst``).
 Together the levels drop 0.213% of VDD and 0.146% of VSS, well inside
 the block's 3%. The drop of the chip's own grid up to the TopMetal2 pins
 is not part of these figures and is budgeted at the chip level.
@@ -309,8 +311,8 @@ is not part of these figures and is budgeted at the chip level.
 ``make handoff`` runs ``make handoff-part`` and then ``make handoff-top``.
 Each calls ``scripts/handoff.sh`` on its level's signed-off database and
 writes the views in the following table into ``build/handoff/LEVEL/``.
-The release build is recorded in the release record
-``runs/release_1_0.rst``.
+The release run built and checked them at commit c72f7df
+(``runs/release_1_0.rst``).
 
 =========== ============================= ================ =====================================
 View        File                          Corner or mode   Made by

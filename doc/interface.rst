@@ -416,8 +416,8 @@ With ``test_mode`` high every reset synchronizer output follows its reset
 pin, and every clock gate is open while ``scan_en`` is high. Scan shift
 runs both clocks at 25 MHz with ``scan_en`` and ``test_mode`` high. Chains
 are stitched in the layout. Their lengths in the signed-off netlists, as
-``scripts/scan_flush.sh`` traces and flushes them (``make signoff`` at
-commit e6c3ca3), are given below.
+``scripts/scan_flush.sh`` traces and flushes them (``make signoff`` of the
+release run, ``runs/release_1_0.rst``), are given below.
 
 ================= ================================ ==========
 Chains            Flip-flops                       Length

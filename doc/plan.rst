@@ -270,7 +270,7 @@ partitions, chains 8 to 10 take the top's 3,630 ``clk_core`` flops (1,210
 each) and chain 11 its 85 ``clk_reg`` flops. These are the chain lengths
 that ``scripts/scan_flush.sh`` traces and flushes in the signed-off
 netlists of both levels (``make check-scan-part`` and ``make
-check-scan-top`` in ``make signoff`` at commit e6c3ca3). The flow times
+check-scan-top`` in the release run, ``runs/release_1_0.rst``). The flow times
 the stitched shift paths with ``scan_en`` free, so that their hold is
 repaired, but it has no setup check from ``scan_en`` itself, which is a
 constant in both sign-off modes (``runs/ssim_top_route_first.rst``, Run).

@@ -29,3 +29,5 @@ ssim_top_route_third,ssim_top,cts,-0.15,-0.27,0.10,,,,2d84b27
 ssim_top_route_third,ssim_top,grt,0.055,0.00,0.100,0,,,2d84b27
 ssim_top_route_third,ssim_top,eco_before,-0.311,,0.034,,0,,2d84b27
 ssim_top_route_third,ssim_top,signoff,0.050,0.00,0.036,0,0,642151,2d84b27
+release_1_0,ssim_part,signoff,0.012,0.00,0.028,0,0,341896,c72f7df
+release_1_0,ssim_top,signoff,0.050,0.00,0.036,0,0,642151,c72f7df

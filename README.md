@@ -7,51 +7,122 @@ phase, accumulates their complex returns for two receive channels, and
 inverse-transforms every beam into 2,048 deramped echo words. The design has
 two levels: `ssim_top` and four copies of the hardened partition
 `ssim_part`, with 20 SRAMs in all. The two-port 512x32 SRAM is withdrawn
-from the memory release: each channel uses two two-port 256x32 banks.
+from the memory release: each channel uses two two-port 256x32 banks
+(`doc/rebank.rst`).
 
-![Top level routed: four partitions, spine, south region with the tile store](runs/ssim_top_route.png)
+![ssim_top routed, 3,340 x 1,842.52 um](runs/ssim_top_release.png)
 
-**Status: both levels are signed off.** `ssim_part` has SIGNOFF PASS
-(29 checks on its layout of commit 44c1c42, run again with the bench of
-commit bcea396, `runs/ssim_part_signoff_pass.rst`) and `ssim_top` has
-SIGNOFF PASS (30 checks on its layout of commit 2d84b27 after the ECO
-stage, `runs/ssim_top_route_third.rst`), with the lock's goals met at
-both levels. Flat timing, scan flush, four-state simulation, update
-latency, floorplan and withdrawn-shape checks pass on the same layouts.
-`signoff/pending` is empty. The RTL is frozen at commit b5115a6.
+**Release 1.0 is commit c72f7df, and both levels are signed off.** One
+run from a clean checkout (`scripts/release.sh`: `make signoff`,
+`make handoff`, `make handoff-faults`, then `signoff run ... --release`
+at both levels) gave SIGNOFF PASS at `ssim_part` and `ssim_top`, in the
+normal and the release run, and every own check passed. It is recorded
+in `runs/release_1_0.rst`, and the figures below come from it. The
+layouts it rebuilt are identical to those of the earlier closure runs
+(DEF and netlist byte for byte, GDS geometry by KLayout's layout
+comparison). The RTL is frozen at commit b5115a6.
 
 ## Targets and measured results
 
+The targets and the release run's figures are listed below.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Burst, last echo word to the next | at most 13,500 cycles | 12,908 | bench `workload` in both sign-off runs below |
+| Burst, last echo word to the next | at most 13,500 cycles | 12,908 | bench `workload`, release run at both levels |
 | Burst from idle, first beat to last echo word | at most 13,500 cycles | 13,417 | same |
-| Update latency, partition port to bank write | at most 8 cycles | 5 | `scripts/check_latency.sh`, `make test` |
-| Withdrawn 2P 512x32 shape in any netlist or view | absent | absent | `scripts/check_withdrawn.sh build` |
-| Partition start utilization | 52% | 51.9% | `scripts/check_floorplan.tcl`, `make part-place` |
+| Update latency, partition port to bank write | at most 8 cycles | 5 | `scripts/check_latency.sh` in the release run's `make signoff` |
+| Withdrawn 2P 512x32 shape in any netlist or view | absent | absent | `scripts/check_withdrawn.sh` on `build` and on each hand-off folder, release run |
+| Partition start utilization | 52% | 51.9% | `scripts/check_floorplan.tcl`, release run's `make part-place` stage |
 | Outline | about 1.8:1 | 3,340 x 1,842.52 um, 6.154 mm2 (1.81:1) | `flow/ssim_top/config.mk`, derivation in `doc/plan.rst` 8.2 |
-| Channel between partition rows | at most 40 um | 37.4 um | `scripts/check_floorplan_top.tcl` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +0.012 ns, hold +0.028 ns | `runs/ssim_part_signoff_pass.rst` (layout of 44c1c42) |
-| Partition IR drop, DRC, LVS, gate simulation | clean | 0.03%, clean, 24 of 24 | same |
-| Top setup slack, slow, extracted | at least 0 | +0.050 ns | `runs/ssim_top_route_third.rst` (layout of 2d84b27 and its ECO) |
-| Top hold slack, extracted | at least 0 | +0.036 ns at fast, +0.217 ns at slow | same |
+| Channel between partition rows | at most 40 um | 37.4 um | `scripts/check_floorplan_top.tcl`, release run |
+| Partition setup and hold, extracted | at least 0 | +0.012 ns (slow), +0.028 ns | sign-off of `ssim_part`, release run |
+| Partition IR drop, DRC, LVS, gate simulation | at most 2.0%, clean | 0.03%, clean, clean | same |
+| Top setup slack, slow, extracted | at least 0 | +0.050 ns | sign-off of `ssim_top`, release run |
+| Top hold slack, extracted | at least 0 | +0.036 ns | same |
 | Top IR drop | at most 1.0% | 0.18% | same |
 | Top DRC, LVS, antennas, gate simulation, crossings | clean | clean | same |
-| Top electrical limits | none over | none; worst SRAM output 13.42 fF (64), worst clock pin slew 112.55 ps at typical (150) | same |
-| Die area (lock goals) | partition at most 946,900 um2, top at most 6,154,100 um2 | 946,890 and 6,154,017 um2 | sign-off `goals` at both levels |
-| Scan shift, 0011 flush through every chain | every chain | 2 of 2 (partition), 12 of 12 (top) | `scripts/scan_flush.sh` on both final netlists |
-| No unknown control output after reset | none | none at either level | `scripts/four_state.sh`, `make test` |
-| Flat timing across the hierarchy | at least 0 | setup +0.038 ns (inside a partition), hold +0.024 ns | `runs/flat_timing_third.rst` |
-| Coverage, lines and branches | at least 90% | top 99.7% and 99.4%, partition 100% and 100% | sign-off `coverage`, also in CI |
-| Mutants | sign-off bars | partition 100% all, 85% control; top 93.3% all, 85% control | sign-off `mutants`, also in CI |
-| Sign-off at both levels | SIGNOFF PASS | PASS at both levels | `runs/ssim_part_signoff_pass.rst`, `runs/ssim_top_route_third.rst` |
+| Top electrical limits | none over | none | same |
+| Die area (lock goals) | partition at most 946,900 um2, top at most 6,154,100 um2 | 946,890 and 6,154,017 um2 | sign-off `goals` at both levels, release run |
+| Scan shift, 0011 flush through every chain | every chain | 2 of 2 (partition), 12 of 12 (top) | `scripts/scan_flush.sh`, release run |
+| No unknown control output after reset | none | none at either level | `scripts/four_state.sh`, release run |
+| Flat timing across the hierarchy | at least 0 | setup +0.038 ns, hold +0.024 ns | `scripts/flat_timing.sh --extract`, release run |
+| Coverage, lines and branches | at least 90% | top 99.7% and 99.4%, partition 100% and 100% | sign-off `coverage`, release run |
+| Mutants | sign-off bars | partition 100% all, 85% control; top 93.3% all, 85% control | sign-off `mutants`, release run |
+| Sign-off at both levels | SIGNOFF PASS | PASS at both levels, with and without `--release` | release run |
 
 Cell counts at synthesis of the frozen RTL, as sign-off's `design`
-check reads them (records of the partition at commit 44c1c42 and of
-the top at commit 2d84b27, `runs/signoff.csv`), are 22,404 for the partition
+check reads them in the release run, are 22,404 for the partition
 (estimate 18,000) and 30,201 for the top without the partitions
 (estimate 13,000). The lanes are the cause: each evaluates its
-polynomials directly.
+polynomials directly. With the partitions the design has 113,880
+logic cells (`all_levels_cells`).
+
+## Closed
+
+* Both levels signed off at release 1.0 (above), with the lock's goals
+  met and `signoff/pending` empty.
+* Hand-off views of both levels, built by `make handoff` and checked
+  against each other (below); `doc/integration.rst` gives the chip
+  team's data.
+* The rebank of the accumulator memories onto two-port 256x32 banks,
+  with the memory list built from the installed kit
+  (`doc/rebank.rst`).
+
+## Hand-off views
+
+`make handoff` writes, for each level from its signed-off database
+(`ssim_part` base, `ssim_top` eco), the views below into
+`build/handoff/LEVEL/`. They are build products and are not committed.
+The release run built them at commit c72f7df (`runs/release_1_0.rst`).
+
+| View | Files | Make target | How it is made |
+|---|---|---|---|
+| Layout | `LEVEL.gds` (the top's with the partitions merged) | `make handoff-part`, `make handoff-top` | the signed-off GDS |
+| Abstract | `LEVEL.lef` | same | `write_abstract_lef`; Metal1 to Metal5 blocked over the outline, TopMetal1 and TopMetal2 blocked only where the GDS has metal that is not a pin (`scripts/handoff_lef.py`) |
+| Timing | `LEVEL_slow.lib`, `LEVEL_typ.lib`, `LEVEL_fast.lib` | same | `write_timing_model`, one corner a session, on sign-off's extraction, without driving cells; supplies as pg_pins and the outline as area (`scripts/handoff_lib.py`) |
+| Netlist | `LEVEL.v`, `LEVEL.pg.v` | same | `write_verilog`, without physical-only cells, and with supply pins and every cell |
+| Parasitics | `LEVEL_slow.spef`, `LEVEL_typ.spef`, `LEVEL_fast.spef` | same | `signoff run --only parasitics` on the same database |
+| Constraints | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | same | each mode's SDC read after the tree and written by `write_sdc` |
+
+The top's LEF and Liberty carry its 239 signal pins on the south
+(Metal2) and west (Metal3) edges and its supply pins on TopMetal2.
+
+What is checked (`scripts/check_handoff.sh`, run by `make handoff`):
+each LEF against its GDS and netlist (macro name, outline, pin names
+against GDS labels, each pin shape under a GDS pin shape on its layer,
+supply pins on TopMetal2 at the top and TopMetal1 in the partition, the
+top's signal pins on the south and west edges only, every metal shape of
+the GDS under an obstruction or a pin, and the signal pins against the
+netlist's ports); each corner's Liberty read by OpenSTA, linked with
+the netlist and compared port by port in name and direction; and every
+view free of the withdrawn shape. `make handoff-faults` damages a copy of
+the partition's views ten ways (outline, pin name, pin layer, a missing
+obstruction, supply layer, pin edge, netlist port, Liberty pin, Liberty
+direction, withdrawn name) and fails unless each check fails.
+
+What is not checked: the Liberty's timing against the layout (no
+second sign-off reads the views), the SPEF against another extractor,
+LVS of the hand-off netlists against the hand-off GDS (sign-off's LVS
+passed on the same layouts), and the SDCs beyond OpenSTA writing them.
+The LEFs have no antenna data. The three SPEF corners come from the
+kit's one rule set and differ only in their capacitance unit.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| `doc/interface.rst` | ports, registers, streams, clocks, resets, test mode and the partition's ports |
+| `doc/plan.rst` | units, memories, pipeline, burst budget, clocks, floorplan and risks, with the signed-off figures |
+| `doc/design_review.rst` | the plan's review findings and the faults that layout and sign-off found later |
+| `doc/integration.rst` | what the chip needs to place and connect the block: pins, supplies, clocks, resets, budgets, scan, blockages, IR drop, views |
+| `doc/rebank.rst` | the withdrawn two-port 512x32, the bank mapping and forwarding, update latency and the memory list |
+
+The memory list comes from `scripts/memory_list.py` (`make memories`).
+It reads the SRAM views of the installed kit
+(`$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram`: LEF, GDS, Liberty at three
+corners and Verilog), leaves out the withdrawn shape, and writes
+`build/memories/memories.json` and `build/memories/memories.mk`, from
+which the flow takes every macro view.
 
 ## Layout of the repository
 
@@ -62,9 +133,9 @@ polynomials directly.
 | `tb/` | the self-checking top-level bench, the partition latency test, the four-state and scan benches |
 | `tests/` | model tests, generated bench cases (`scripts/make_cases.py`), CI targets |
 | `flow/` | ORFS configurations, SDC by mode, floorplan, pins, power grid, scan and stage hooks |
-| `scripts/` | memory list, table generator, flow, floorplan, scan, four-state and flat timing checks |
+| `scripts/` | memory list, table generator, flow, floorplan, scan, four-state and flat timing checks, hand-off views and their checks, release run |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | plan, interface and design review |
+| `doc/` | interface, plan, design review, integration and rebank notes |
 | `runs/` | run table, run records, sign-off figures and layout pictures |
 
 ## Tools
@@ -85,6 +156,9 @@ packages).
 | `make top-final` | top level to GDS, with the partition's layout merged in (variant `base`) |
 | `make top-eco` | ECO on the routed top against sign-off's extraction of it, then GDS again (variant `eco`, which sign-off reads) |
 | `make memories` | memory list from the installed kit, without the withdrawn shape |
+| `make handoff` | hand-off views of both levels from the signed-off databases, and their checks |
+| `make handoff-faults` | each hand-off check on a damaged copy of the partition's views, which must fail |
+| `scripts/release.sh` | the release run: `make signoff`, `make handoff`, `make handoff-faults` and `signoff run --release` at both levels, with logs and durations in `build/release` |
 
 Each stage reruns when the content of its inputs changes, not their
 dates (`flow/common/stage.sh`).
@@ -93,14 +167,19 @@ dates (`flow/common/stage.sh`).
 
 Nothing is open in `signoff/pending`. What remains open or unchecked:
 
-* `make signoff` at commit e6c3ca3 in the working build folder found
-  every stage up to date with the committed inputs (content keys), gave
-  SIGNOFF PASS at both levels and passed every own check (40 minutes).
-  A rebuild from a clean checkout (`make layout`, then `make signoff`
-  at commit 04b0143) gave bit-identical layouts (DEF, final netlist,
-  views) at both levels and SIGNOFF PASS at both levels; the own checks
-  of that run were stopped unfinished, and passed on the identical
-  layouts in the working build folder.
+* The hand-off LEFs carry no antenna data. The top met the same gap at
+  its partitions with a diode beside each partition input and each gate
+  that a partition drives (`flow/ssim_top/route_prepare.tcl`), and the
+  chip must do the same (`doc/integration.rst` section 11).
+* No hand-off view models the shift mode: the Liberty is timed with the
+  flow's functional SDC (scan enable free for hold, `test_mode` at 0),
+  and no SDC times a scan capture mode.
+* The partition's hand-off Liberty is timed with sign-off's extraction,
+  while the top was signed off with the partition's flow views, timed
+  with the flow's extraction. Their clock tree arcs differ by +0.026 to
+  +0.030 ns at slow and -0.015 to -0.016 ns at fast
+  (`doc/integration.rst` section 10); flat timing, which reads both
+  levels' sign-off extraction, passes.
 * The top's scan stitching repeats about 15 lines of the partition's
   (`flow/ssim_top/scan_stitch.tcl` against `flow/common/scan_stitch.tcl`).
   Sharing them changes a partition stage key, so it waits for the next
@@ -139,3 +218,9 @@ Nothing is open in `signoff/pending`. What remains open or unchecked:
   sign-off does; with the kit's newer revision the first pass read
   0.23 ns worse at the top.
 * The burst from idle has 83 cycles of margin (13,417 of 13,500).
+* The `--release` runs leave out the kit's extra DRC rules, as sign-off
+  does for a release of over 10,000 cells. The normal sign-off runs of
+  the same release run ran them and passed (`runs/release_1_0.rst`).
+* The partition's setup slack is thin (+0.012 ns at slow, on the phase
+  lookup), so any rebuild of the partition must be judged again at
+  sign-off before the views are reissued.
