@@ -178,7 +178,7 @@ chip may assert and release either reset without reference to a clock.
 ===============
 
 Every budget counts from the mean clock arrival at the port registers
-(``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``). Inputs are driven by
+(``at_mean_arrival``, which the SDCs take from the sign-off command). Inputs are driven by
 ``sg13g2_buf_4`` and outputs see 10 fF in both modes. The budgets, the
 external share of the period, are given in the following table (max and
 min input or output delay, ns).
