@@ -8,33 +8,36 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 part_results=$root/build/ssim_part/results/ihp-sg13g2/ssim_part/base
-top_results=$root/build/ssim_top/results/ihp-sg13g2/ssim_top/eco
+top_variants=$root/build/ssim_top/results/ihp-sg13g2/ssim_top
 extract=$root/build/flat/extract
 
 usage() {
   cat <<EOF
 usage: scripts/flat_timing.sh [options]
   --level top|part         top: ssim_top with u_part0..u_part3 (default); part: ssim_part alone
+  --variant eco|beam_last  the top's layout: release 1.0 (eco, default) or release 1.1 (beam_last)
   --modes "func shift"     modes to time
   --corners "slow fast"    corners to time; typ may be added
-  --top-netlist FILE       default: the top's 6_final.v
+  --top-netlist FILE       default: the variant's 6_final.v
   --part-netlist FILE      default: the partition's 6_final.v
-  --top-parasitics DIR     folder of CORNER.spef for the top (default: build/flat/extract/ssim_top/parasitics)
+  --top-parasitics DIR     folder of CORNER.spef for the top (default: build/flat/extract/CONFIG/parasitics,
+                           CONFIG being the variant's sign-off configuration)
   --part-parasitics DIR    folder of CORNER.spef for the partition (default: build/flat/extract/ssim_part/parasitics)
   --extract                extract both levels first, with sign-off's extraction
   --liberty flow|kit       standard-cell Liberty of the flow and sign-off (default) or of the kit's libs.ref
   --late-derate X          replace the SDC's late derate, as a what-if margin
   --jobs N                 sessions at once (default 3)
-  --name NAME              output folder build/flat/NAME (default: the level)
+  --name NAME              output folder build/flat/NAME (default: the level, with _beam_last for that variant)
 EOF
 }
 
 level=top
+variant=eco
 modes="func shift"
 corners="slow fast"
-top_netlist=$top_results/6_final.v
+top_netlist=""
 part_netlist=$part_results/6_final.v
-top_parasitics=$extract/ssim_top/parasitics
+top_parasitics=""
 part_parasitics=$extract/ssim_part/parasitics
 run_extract=0
 liberty=flow
@@ -45,6 +48,7 @@ name=""
 while [ $# -gt 0 ]; do
   case $1 in
     --level)             level=$2; shift 2 ;;
+    --variant)           variant=$2; shift 2 ;;
     --modes)             modes=$2; shift 2 ;;
     --corners)           corners=$2; shift 2 ;;
     --top-netlist)       top_netlist=$(realpath -m "$2"); shift 2 ;;
@@ -75,7 +79,16 @@ if [ -n "$late_derate" ] && ! [[ $late_derate =~ ^[0-9]+(\.[0-9]+)?$ ]]; then
 fi
 [ -n "${modes// }" ] && [ -n "${corners// }" ] || error "no mode or corner to time"
 [[ $jobs =~ ^[1-9][0-9]*$ ]] || error "--jobs takes a positive number"
-out=$root/build/flat/${name:-$level}
+
+# Each top variant has its own sign-off configuration
+case $variant in
+  eco)       top_config=ssim_top; suffix="" ;;
+  beam_last) top_config=ssim_top_beam_last; suffix=_beam_last ;;
+  *)         error "--variant is eco or beam_last" ;;
+esac
+top_netlist=${top_netlist:-$top_variants/$variant/6_final.v}
+top_parasitics=${top_parasitics:-$extract/$top_config/parasitics}
+out=$root/build/flat/${name:-$level$suffix}
 
 # ============================================================
 # Corners and libraries
@@ -111,7 +124,7 @@ done
 # minimum at fast) and empties its output folder first.
 if [ $run_extract = 1 ]; then
   levels="ssim_part"
-  [ $level = top ] && levels="ssim_part ssim_top"
+  [ $level = top ] && levels="ssim_part $top_config"
   for design in $levels; do
     echo "flat_timing: extracting $design"
     mkdir -p "$extract"
@@ -197,7 +210,7 @@ EOF
   done
 done
 
-echo "flat_timing: $design, modes: $modes, corners: $corners, liberty: $liberty, output in $out"
+echo "flat_timing: $design${suffix:+ ($variant)}, modes: $modes, corners: $corners, liberty: $liberty, output in $out"
 for session in $sessions; do
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
     wait -n

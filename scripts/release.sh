@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================
 # release.sh
-# Release run: sign-off, hand-off views and release bars
+# Release run: layouts, sign-off, hand-off and release bars
 # ============================================================
 
 # Run from a clean checkout whose build folder starts empty. Each step's
@@ -28,19 +28,29 @@ step() {
 
 echo "release: commit $(git rev-parse --short HEAD), signoff $(signoff --version 2>&1)" | tee -a "$summary"
 failed=""
-step signoff make signoff || failed="$failed signoff"
+step layout make layout || failed="$failed layout"
+
+# The three sign-off runs side by side, four threads each, beside the own
+# checks, which share build folders and run one after another
+step signoff-runs make -j3 -k signoff-runs SIGNOFF_CORES=4 &
+runs=$!
+step own-checks make own-checks || failed="$failed own-checks"
+wait $runs || failed="$failed signoff-runs"
+
 step handoff make handoff || failed="$failed handoff"
 step handoff-faults make handoff-faults || failed="$failed handoff-faults"
 
-# Both levels' release bars side by side, four threads each
-step release-part signoff run signoff/ssim_part.toml --release -j 4 --out build/so/release_part &
-part=$!
-step release-top signoff run signoff/ssim_top.toml --release -j 4 --out build/so/release_top &
-top=$!
-wait $part || failed="$failed release-part"
-wait $top || failed="$failed release-top"
+# The release bars of each configuration side by side
+pids=()
+for config in ssim_part ssim_top ssim_top_beam_last; do
+    step "release-$config" signoff run "signoff/$config.toml" --release -j 4 --out "build/so/release_$config" &
+    pids+=($!)
+done
+for pid in "${pids[@]}"; do
+    wait "$pid" || failed="$failed release"
+done
 
-for name in signoff release-part release-top; do
+for name in signoff-runs release-ssim_part release-ssim_top release-ssim_top_beam_last; do
     grep -E "^SIGNOFF " "$log/$name.log" | sed "s/^/release: $name: /" | tee -a "$summary"
 done
 if [[ -n "$failed" ]]; then
