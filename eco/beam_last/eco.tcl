@@ -126,6 +126,50 @@ proc nearest_copy {source target registers} {
   return $best
 }
 
+# Loads that count against the fanout limit: antenna diodes do not
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# A neighbour's reset or scan enable net is often full: the new flop takes
+# the nearest net of the same buffer tree that still has room
+set fanout_limit 8
+proc spare_copy {net target} {
+  global fanout_limit
+  set nets [list [buffer_source $net]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "INPUT" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend nets [pin_net $inst X]
+      }
+    }
+  }
+  lassign [$target getLocation] tx ty
+  set best ""
+  foreach candidate $nets {
+    set driver [$candidate getFirstOutput]
+    if {$driver eq "NULL" || [load_count $candidate] >= $fanout_limit} continue
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error ECO 10 "no net of the tree of [$net getName] has room for another load"
+  }
+  puts "ECO [$net getName] at the neighbour, [$best getName] for the new flop"
+  return $best
+}
+
 # Settings registers that store write_data[15:0] as written
 set settings16 {u_delay_base u_delay_col u_delay_col2 u_delay_row2 u_delay_height u_beam_base u_beam_row
   u_beam_col u_phase0_base u_phase0_col u_phase0_height u_phase1_base u_phase1_col u_phase1_height}
@@ -163,17 +207,20 @@ global_route -start_incremental
 # ============================================================
 
 # The written bit sits on the CONFIG register's gated clock, the active
-# copy on the leaf of the active-settings tree that clocks scale[3]
+# copy on the leaf of the active-settings tree that clocks scale[3]. The
+# written bit drives the active copy about 800 um away and the read-back
+# term, 0.32 pF with sign-off's extraction, beyond the 0.30 pF of the
+# single-drive flop, so it takes the double drive.
 set config_neighbour [find_inst {u_reg_file/u_config.value[6]$_DFF_PN0_}]
 set write_bit [nearest_copy [find_net {held_write_data[8]}] $config_neighbour \
   [lmap register $settings16 {string cat "u_reg_file/$register.value\[8\]\$_DFF_PN0_"}]]
 puts "ECO write data bit 8: [$write_bit getName]"
 set config_q [add_net {u_reg_file/u_config.value[7]}]
-set config_flop [add_cell sg13g2_sdfrbpq_1 {u_reg_file/u_config.value[7]$_DFF_PN0_} $config_neighbour 0 3.78 [list \
+set config_flop [add_cell sg13g2_sdfrbpq_2 {u_reg_file/u_config.value[7]$_DFF_PN0_} $config_neighbour 0 3.78 [list \
   D       $write_bit \
   CLK     [pin_net $config_neighbour CLK] \
-  RESET_B [pin_net $config_neighbour RESET_B] \
-  SCE     [pin_net $config_neighbour SCE] \
+  RESET_B [spare_copy [pin_net $config_neighbour RESET_B] $config_neighbour] \
+  SCE     [spare_copy [pin_net $config_neighbour SCE] $config_neighbour] \
   Q       $config_q]]
 scan_before $config_neighbour $config_flop
 
@@ -186,8 +233,8 @@ set beam_last [add_net beam_last]
 set active_flop [add_cell sg13g2_sdfrbpq_1 {u_reg_file/active[263]$_DFF_PN0_} $active_neighbour 0 3.78 [list \
   D       $config_q \
   CLK     $active_clock \
-  RESET_B [pin_net $active_neighbour RESET_B] \
-  SCE     [pin_net $active_neighbour SCE] \
+  RESET_B [spare_copy [pin_net $active_neighbour RESET_B] $active_neighbour] \
+  SCE     [spare_copy [pin_net $active_neighbour SCE] $active_neighbour] \
   Q       $beam_last]]
 scan_before $active_neighbour $active_flop
 
@@ -232,8 +279,8 @@ set burst_end [add_net {u_collector/burst_end}]
 set end_flop [add_cell sg13g2_sdfrbpq_1 {u_collector/burst_end$_DFF_PN0_} $last_flop 0 3.78 [list \
   D       $last_word \
   CLK     [pin_net $last_flop CLK] \
-  RESET_B [pin_net $last_flop RESET_B] \
-  SCE     [pin_net $last_flop SCE] \
+  RESET_B [spare_copy [pin_net $last_flop RESET_B] $last_flop] \
+  SCE     [spare_copy [pin_net $last_flop SCE] $last_flop] \
   Q       $burst_end]]
 scan_before $last_flop $end_flop
 
@@ -327,6 +374,12 @@ foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+  }
+}
+# No touched net may end over the fanout limit
+foreach net [dict values $touched] {
+  if {[$net getSigType] eq "SIGNAL" && ![string match clknet* [$net getName]] && [load_count $net] > $fanout_limit} {
+    utl::error ECO 11 "[$net getName] has [load_count $net] loads, more than $fanout_limit"
   }
 }
 puts "ECO nets rerouted: [dict size $touched]"
