@@ -238,7 +238,7 @@ OWN_CHECKS    := check-scan-part $(TOP_CHECKS) $(addsuffix -beam-last,$(TOP_CHEC
                  check-four-state-part check-latency check-withdrawn
 SIGNOFF_STEPS := $(SIGNOFF_RUNS) $(OWN_CHECKS)
 
-.PHONY: signoff signoff-runs own-checks layout $(SIGNOFF_STEPS)
+.PHONY: signoff own-checks layout $(SIGNOFF_STEPS)
 
 # Runs each step and fails at the end if any failed
 define run_steps
@@ -259,10 +259,8 @@ layout:
 signoff: layout
 	$(call run_steps,$(SIGNOFF_STEPS))
 
-# The release run takes the sign-off runs side by side (make -j3 -k
-# signoff-runs) and the own checks one after another, after make layout
-signoff-runs: $(SIGNOFF_RUNS)
-
+# The release run takes the own checks one after another beside the
+# sign-off runs
 own-checks:
 	$(call run_steps,$(OWN_CHECKS))
 
@@ -296,8 +294,9 @@ check-four-state-top: $(if $(filter-out eco,$(TOP_VARIANT)),eco-source)
 check-four-state-part:
 	scripts/four_state.sh ssim_part
 
-%-beam-last:
-	@$(MAKE) $* TOP_VARIANT=beam_last
+# An explicit rule, since make applies no pattern rule to a phony target
+$(addsuffix -beam-last,$(TOP_CHECKS)):
+	@$(MAKE) $(@:-beam-last=) TOP_VARIANT=beam_last
 
 check-latency:
 	scripts/check_latency.sh
@@ -334,7 +333,7 @@ handoff-part:
 # partition pin straight from the partition's hand-off LEF
 handoff-top: handoff-part
 	@$(STAGE) $(HANDOFF)/stamps/$(TOP_RUN) $(HANDOFF)/$(TOP_RUN)/ssim_top.lef \
-	  $(call HANDOFF_KEYS,$(TOP_RUN),ssim_top,$(TOP_FINAL)) $(HANDOFF)/ssim_part/ssim_part.lef -- \
+	  $(call HANDOFF_KEYS,$(TOP_RUN),ssim_top,$(TOP_FINAL)) $(addprefix $(HANDOFF)/ssim_part/ssim_part.,lef v) -- \
 	  scripts/handoff.sh ssim_top $(TOP_VARIANT)
 
 # Each hand-off check on a damaged copy of the views must fail

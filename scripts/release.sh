@@ -30,12 +30,14 @@ echo "release: commit $(git rev-parse --short HEAD), signoff $(signoff --version
 failed=""
 step layout make layout || failed="$failed layout"
 
-# The three sign-off runs side by side, four threads each, beside the own
-# checks, which share build folders and run one after another
-step signoff-runs make -j3 -k signoff-runs SIGNOFF_CORES=4 &
+# The top's sign-off reads the partition's, so the partition goes first.
+# Then both tops side by side, four threads each, beside the own checks,
+# which share build folders and run one after another.
+step signoff-part make signoff-part || failed="$failed signoff-part"
+step signoff-tops make -j2 -k signoff-top signoff-top-beam-last SIGNOFF_CORES=4 &
 runs=$!
 step own-checks make own-checks || failed="$failed own-checks"
-wait $runs || failed="$failed signoff-runs"
+wait $runs || failed="$failed signoff-tops"
 
 step handoff make handoff || failed="$failed handoff"
 step handoff-faults make handoff-faults || failed="$failed handoff-faults"
@@ -50,7 +52,7 @@ for pid in "${pids[@]}"; do
     wait "$pid" || failed="$failed release"
 done
 
-for name in signoff-runs release-ssim_part release-ssim_top release-ssim_top_beam_last; do
+for name in signoff-part signoff-tops release-ssim_part release-ssim_top release-ssim_top_beam_last; do
     grep -E "^SIGNOFF " "$log/$name.log" | sed "s/^/release: $name: /" | tee -a "$summary"
 done
 if [[ -n "$failed" ]]; then
