@@ -21,6 +21,12 @@ rm -rf "$faults"
 
 missed=0
 
+copy_views() {
+    mkdir -p "$faults/$1"
+    cp "$views"/ssim_part.{lef,v} "$views/ssim_part_slow.lib" "$faults/$1/"
+    ln -s "$root/$views/ssim_part.gds" "$faults/$1/ssim_part.gds"
+}
+
 # fault NAME EXPECTED-MESSAGE EDIT CHECK...
 # The edit damages a fresh copy of the views in faults/NAME; the check
 # must then fail and print the message.
@@ -28,10 +34,12 @@ fault() {
     local name="$1" says="$2" edit="$3"
     shift 3
     local copy=$faults/$name
-    mkdir -p "$copy"
-    cp "$views"/ssim_part.{lef,v} "$views/ssim_part_slow.lib" "$copy/"
-    ln -s "$root/$views/ssim_part.gds" "$copy/ssim_part.gds"
-    (cd "$copy" && eval "$edit")
+    copy_views "$name"
+    if ! (cd "$copy" && eval "$edit"); then
+        echo "check_handoff_faults: MISSED $name: the edit failed"
+        missed=1
+        return
+    fi
     local log=$copy/check.log
     if "$@" > "$log" 2>&1; then
         echo "check_handoff_faults: MISSED $name: the check passed"
@@ -58,12 +66,22 @@ lib_check() {
 # LEF against GDS and netlist
 # ============================================================
 
+# The undamaged copy passes, so each failure below is its edit's
+copy_views clean
+if lef_check clean > "$faults/clean/check.log" 2>&1; then
+    echo "check_handoff_faults: undamaged copy passed check_lef_gds"
+else
+    echo "check_handoff_faults: MISSED clean: the undamaged copy failed check_lef_gds"
+    tail -3 "$faults/clean/check.log"
+    missed=1
+fi
+
 fault lef_size "LEF outline" \
     "sed -i 's/SIZE 1500 BY 631.26/SIZE 1500 BY 640/' ssim_part.lef" lef_check lef_size
 fault lef_pin_name "GDS label cell_valid" \
     "sed -i 's/\\bcell_valid\\b/cell_valid_late/' ssim_part.lef" lef_check lef_pin_name
 fault lef_pin_layer "no GDS label inside" \
-    "awk '/PIN cell_valid\$/{p=1} p&&/LAYER Metal3/{sub(/Metal3/,\"Metal4\"); p=0} {print}' ssim_part.lef > edited && mv edited ssim_part.lef" \
+    "awk '/PIN cell_valid\$/{p=1} p&&/^ *LAYER Metal3 ;/{sub(/Metal3/,\"Metal4\"); p=0} {print}' ssim_part.lef > edited && mv edited ssim_part.lef" \
     lef_check lef_pin_layer
 fault lef_obstruction "Metal4: " \
     "sed -i '/^    LAYER Metal4 ;\$/,+1d' ssim_part.lef" lef_check lef_obstruction
@@ -73,6 +91,9 @@ fault lef_edges "on the east edge" \
     "true" lef_check lef_edges --edges south west
 fault netlist_port "netlist port cell_valid" \
     "sed -i '0,/input cell_valid;/s//input cell_valid_late;/' ssim_part.v" lef_check netlist_port
+fault lef_antenna "pin cell_valid has no antenna data" \
+    "awk '/^  PIN cell_valid\$/{p=1} p&&/ANTENNA/{next} /^  END cell_valid\$/{p=0} {print}' ssim_part.lef > edited && ! cmp -s edited ssim_part.lef && mv edited ssim_part.lef" \
+    lef_check lef_antenna
 
 # ============================================================
 # Liberty against the netlist

@@ -29,7 +29,7 @@ def read_lef(path):
             macro["size"] = (float(words[1]), float(words[3]))
         elif key == "PIN":
             section, pin = "pin", words[1]
-            macro["pins"][pin] = {"direction": None, "use": "SIGNAL", "shapes": []}
+            macro["pins"][pin] = {"direction": None, "use": "SIGNAL", "shapes": [], "antenna": []}
         elif key == "OBS":
             section = "obs"
         elif key == "END" and len(words) > 1 and section == "pin" and words[1] == pin:
@@ -40,6 +40,9 @@ def read_lef(path):
             macro["pins"][pin]["direction"] = words[1]
         elif key == "USE" and section == "pin":
             macro["pins"][pin]["use"] = words[1]
+        elif key in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and section == "pin":
+            layer_name = words[3] if len(words) > 3 and words[2] == "LAYER" else None
+            macro["pins"][pin]["antenna"].append((key, words[1] if len(words) > 1 else "", layer_name))
         elif key == "LAYER":
             layer = words[1]
         elif key in ("RECT", "POLYGON") and section in ("pin", "obs"):
@@ -75,6 +78,20 @@ def read_ports(path, name):
         else:
             ports[port] = direction.upper()
     return ports
+
+
+def unused_ports(path, name, ports):
+    """Port bits that no statement of the module's body names."""
+    module = re.search(r"^module\s+%s\b.*?^endmodule" % re.escape(name), open(path).read(), re.M | re.S)
+    body = re.sub(r"^\s*(?:input|output|inout|wire)\b[^;]*;", "", module.group(0).split(";", 1)[1], flags=re.M)
+    unused = set()
+    for port in ports:
+        base, bit = re.fullmatch(r"(.*?)(?:\[(\d+)\])?", port).groups()
+        whole = r"(?<![\w$\\])%s(?![\w$])(?!\s*\[\s*\d+\s*\])" % re.escape(base)
+        single = r"(?<![\w$\\])%s\s*\[\s*%s\s*\]" % (re.escape(base), bit)
+        if not re.search(whole, body) and not (bit is not None and re.search(single, body)):
+            unused.add(port)
+    return unused
 
 
 def main():
@@ -215,6 +232,39 @@ def main():
                 elif ports[name] != signal_pins[name]:
                     errors.append(f"{name} is {ports[name]} in the netlist, {signal_pins[name]} in the LEF")
 
+    # ============================================================
+    # Antenna areas of the signal pins
+    # ============================================================
+
+    # A pin without antenna data passes only if the netlist shows its
+    # port unconnected inside the block
+    unused = unused_ports(args.netlist, macro["name"], ports) if args.netlist and ports else set()
+    needed = {"INPUT": "ANTENNAGATEAREA", "OUTPUT": "ANTENNADIFFAREA"}
+    antenna, exempt = 0, []
+    for name in sorted(signal_pins):
+        figures = macro["pins"][name]["antenna"]
+        if name in unused:
+            if figures:
+                errors.append(f"pin {name} has antenna data, but no instance pin in the netlist")
+            else:
+                exempt.append(name)
+            continue
+        if not figures:
+            errors.append(f"pin {name} has no antenna data")
+            continue
+        bad = [f"{kind} '{text}'" for kind, text, _ in figures if not re.fullmatch(r"\d*\.?\d+(?:[eE][-+]?\d+)?", text)
+               or float(text) <= 0]
+        if bad:
+            errors.append(f"pin {name}: {', '.join(bad)} is not a positive area")
+        layers = {layer for layer, _ in macro["pins"][name]["shapes"]}
+        for kind, _, layer in figures:
+            if layer is not None and layer not in layers:
+                errors.append(f"pin {name}: {kind} on {layer}, pin on {sorted(layers)}")
+        kind = needed.get(signal_pins[name])
+        if kind and kind not in {kind for kind, _, _ in figures}:
+            errors.append(f"pin {name}: {signal_pins[name].lower()} without {kind}")
+        antenna += not bad
+
     supplies = sorted(name for name in macro["pins"] if name not in signal_pins)
     if errors:
         for error in errors[:40]:
@@ -224,7 +274,9 @@ def main():
     print(f"check_lef_gds: PASS {args.lef}: outline {width:g} x {height:g} um, {len(signal_pins)} signal pins "
           f"and supplies {' '.join(supplies)} match the GDS labels, pin shapes and layers"
           + (", and the netlist's ports" if args.netlist else "")
-          + "; every metal shape lies under an obstruction or a pin")
+          + "; every metal shape lies under an obstruction or a pin"
+          + f"; {antenna} signal pins carry antenna data"
+          + (f", none on {' '.join(exempt)} (unconnected in the netlist)" if exempt else ""))
 
 
 if __name__ == "__main__":

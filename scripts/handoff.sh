@@ -10,20 +10,45 @@ level="$1"
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
+# Views of a top variant other than eco go to a folder of their own
 case "$level" in
-    ssim_part) variant=base ;;
-    ssim_top)  variant=eco ;;
+    ssim_part)
+        variant=base
+        if [[ -n "${2:-}" && "$2" != base ]]; then
+            echo "handoff: ssim_part has the base variant only" >&2
+            exit 2
+        fi
+        config=(signoff/ssim_part.toml)
+        name=ssim_part ;;
+    ssim_top)
+        variant="${2:-eco}"
+        case "$variant" in
+            eco)       config=(signoff/ssim_top.toml -D variant=eco) ;;
+            beam_last) config=(signoff/ssim_top_beam_last.toml -D variant=beam_last) ;;
+            *) echo "handoff: no sign-off configuration for ssim_top variant $variant" >&2; exit 2 ;;
+        esac
+        name=ssim_top
+        [[ "$variant" == eco ]] || name=ssim_top_$variant ;;
     *) echo "handoff: unknown level $level" >&2; exit 2 ;;
 esac
 
 results=build/$level/results/ihp-sg13g2/$level/$variant
-out=build/handoff/$level
-work=build/handoff/work/$level
-orfs=(make -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/flow/$level/config.mk" WORK_HOME="$root/build/$level")
+out=build/handoff/$name
+work=build/handoff/work/$name
+part=build/handoff/ssim_part
 
-for file in "$results/6_final.odb" "$results/6_final.gds" "$results/6_final.sdc"; do
+# The sessions keep their logs in the work folder, away from the level's
+# layout database, and take one thread each
+orfs=(make -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/flow/$level/config.mk" WORK_HOME="$root/build/$level" NUM_CORES=1
+      LOG_DIR="$root/$work/orfs" OBJECTS_DIR="$root/$work/orfs" REPORTS_DIR="$root/$work/orfs" RESULTS_DIR="$root/$work/orfs")
+
+inputs=("$results/6_final.odb" "$results/6_final.gds" "$results/6_final.sdc" "${config[0]}")
+if [[ "$level" == ssim_top ]]; then
+    inputs+=("$part/ssim_part.lef" "$part/ssim_part.v")
+fi
+for file in "${inputs[@]}"; do
     if [[ ! -f "$file" ]]; then
-        echo "handoff: $file missing, run make layout first" >&2
+        echo "handoff: $file missing (make layout, then make handoff-part for the top)" >&2
         exit 2
     fi
 done
@@ -36,8 +61,8 @@ mkdir -p "$out" "$work"
 # ============================================================
 
 # Sign-off's own extraction of the same database, one SPEF a corner
-extract=build/so/${level}_handoff_extract
-if ! signoff run "signoff/$level.toml" --only parasitics -j 3 --out "$extract" > "$work/extract.log" 2>&1; then
+extract=build/so/${name}_handoff_extract
+if ! signoff run "${config[@]}" --only parasitics -j 3 --out "$extract" > "$work/extract.log" 2>&1; then
     tail -5 "$work/extract.log"
     echo "handoff: extraction failed" >&2
     exit 1
@@ -72,6 +97,13 @@ done
 # SDC of both modes
 # ============================================================
 
+# The modes wait for the corners, to keep within four threads
+failed=0
+for pid in "${pids[@]}"; do
+    wait "$pid" || failed=1
+done
+pids=()
+
 for mode in func shift; do
     "${orfs[@]}" run RUN_SCRIPT="$root/scripts/handoff_views.tcl" RUN_LOG_NAME_STEM="handoff_$mode" \
         CORNERS=slow HANDOFF_TASK=mode HANDOFF_MODE="$mode" \
@@ -81,7 +113,6 @@ for mode in func shift; do
     pids+=($!)
 done
 
-failed=0
 for pid in "${pids[@]}"; do
     wait "$pid" || failed=1
 done
@@ -105,7 +136,22 @@ mv "$work/$level.v" "$work/$level.pg.v" "$out/"
 # ============================================================
 
 cp "$results/6_final.gds" "$out/$level.gds"
-"$PYTHON_EXE" scripts/handoff_lef.py "$work/${level}_orfs.lef" "$out/$level.gds" "$out/$level.lef"
+"$PYTHON_EXE" scripts/handoff_lef.py "$work/${level}_orfs.lef" "$out/$level.gds" "$work/$level.lef"
+
+# Antenna areas from the kit's cell and memory LEFs. The partition's flow
+# abstract has none, so the top reads the partition's hand-off views.
+cells=("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef")
+abstract=$("${orfs[@]}" -s print-PART_LEF | sed -n 's/^PART_LEF: //p')
+for lef in $("${orfs[@]}" -s print-ADDITIONAL_LEFS | sed -n 's/^ADDITIONAL_LEFS: //p'); do
+    [[ "$lef" == "$abstract" ]] || cells+=("$lef")
+done
+blocks=()
+if [[ "$level" == ssim_top ]]; then
+    blocks=(--block "$part/ssim_part.lef" "$part/ssim_part.v")
+fi
+"$PYTHON_EXE" scripts/handoff_antenna.py "$work/$level.lef" "$work/${level}_pin_nets.txt" \
+    --cells "${cells[@]}" "${blocks[@]}" --report "$work/antenna.rpt"
+mv "$work/$level.lef" "$out/$level.lef"
 for corner in slow typ fast; do
     "$PYTHON_EXE" scripts/handoff_lib.py "$out/${level}_$corner.lib" "$out/$level.lef"
 done

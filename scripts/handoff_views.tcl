@@ -30,6 +30,20 @@ if {$task eq "corner"} {
   if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/${design}_orfs.lef
 
+    # Instance pins on each signal pin's net, for the LEF's antenna figures
+    set stream [open $out/${design}_pin_nets.txt w]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} continue
+      puts $stream "pin [$bterm getName] [$bterm getIoType]"
+      set net [$bterm getNet]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        puts $stream "  [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName]"
+      }
+    }
+    close $stream
+
     # The plain netlist leaves out physical-only cells, as the flow's does
     write_verilog -remove_cells [find_physical_only_masters] $out/$design.v
     write_verilog -include_pwr_gnd $out/${design}.pg.v

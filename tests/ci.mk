@@ -17,7 +17,7 @@ test: test-model test-function test-eco test-latency test-four-state test-flow t
 # Reference model
 # ------------------------------------------------------------
 test-model:
-	$(PYTEST_PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+	$(PYTEST_PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_handoff_antenna.py
 
 # ------------------------------------------------------------
 # Bench, coverage and mutants at both levels
