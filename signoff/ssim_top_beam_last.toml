@@ -128,3 +128,10 @@ max    = 27
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# The script rewires 41 nets; the detailed router moves some neighbours'
+# wires to clear its conflicts, 210 nets in all on the edit. The bound
+# leaves room for the repair round.
+[[goal]]
+figure = "nets_rerouted"
+max    = 250
