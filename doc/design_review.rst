@@ -15,7 +15,8 @@ concrete cases through it. Each finding below names the failing case, its
 severity, the fix now in the plan or the flow, and the test or run that
 covers it. The bench runs are those of ``tb/ssim_tb.sv``, named by their
 ``+test`` value. The faults that the layout and sign-off runs found after
-the review are listed in the same form in the last table.
+the review are listed in the same form in the second table, and release
+1.1's review and faults in section 3.
 
 2. Findings
 ===========
@@ -174,3 +175,56 @@ Checked and found sound in the first round: the five-cycle update latency
 and its three forwarding sources, the parity bank mapping, the stage-major
 transform order, the bit-reversed readout, one access per memory port per
 cycle in every phase, the pin counts on the edges and the IR split.
+
+3. Release 1.1
+==============
+
+The plan's section for release 1.1 was reviewed in the same way before
+the ECO was written. Its findings are listed in the following table.
+
+==== ============================================ ======== ============================================ ========================================
+ID   Failing case                                 Severity Fix                                          Covered by
+==== ============================================ ======== ============================================ ========================================
+E1   The Makefile, hand-off and flat-timing       high     The ECO reads ``eco`` and writes             ``make signoff`` runs the own checks on
+     scripts read only the top's ``eco``                   ``beam_last_edit`` and ``beam_last``; the    both variants; release run
+     variant, so a 1.1 layout written there               own checks and ``scripts/handoff.sh`` take   (``runs/release_1_1.rst``): 1.0 layouts
+     would keep the 1.0 stamp and be compared              the variant, ``eco`` by default.             as before, scan flush, flat timing and
+     with the 1.0 synthesis, and one written                                                            hand-off on ``beam_last``
+     elsewhere would leave the checks on 1.0.
+E2   The register run expects ``CONFIG`` to read  medium   The patch changes the masks and puts         sign-off ``bench``, ``coverage`` and
+     ``0xF7``; a run of its own for bit 8 would            ``BEAM_LAST`` at 1 into existing runs        ``mutants`` of
+     exceed the twelve runs that the design                (``workload``, ``echo_gaps``,                ``ssim_top_beam_last``
+     check allows.                                         ``registers``, ``reset_core``).
+E3   The planned cells leave out the ``CONFIG``   low      The ECO adds the read-back term; the size    sign-off ``equiv``, ``rtl`` and
+     read-back term, and a size goal set from              goal is the difference of the synthesized    ``goals`` (11 cells added against 27)
+     that list would be short.                             netlists (27 cells).
+E4   The partition abstract has no antenna data,  low      The 1.1 hand-off LEFs carry antenna data;    ``check_lef_gds`` on both LEFs, seen to
+     so top scan pins wired straight to a                  a pin that reaches only a partition pin      fail on a damaged copy
+     partition pin would get none.                         takes the partition LEF's figure.            (``make handoff-faults``);
+                                                           In the signed-off top every scan pin         ``tests/test_handoff_antenna.py``
+                                                           reaches a buffer first, so the case does     for the partition-pin case
+                                                           not occur there.
+==== ============================================ ======== ============================================ ========================================
+
+The faults that the ECO's runs found are listed in the following table
+(``runs/ssim_top_beam_last_eco.rst``).
+
+==== ============================================ ======== ============================================ ========================================
+ID   Failing case                                 Severity Fix                                          Covered by
+==== ============================================ ======== ============================================ ========================================
+G1   A new net named like a new instance          medium   The new nets are named apart from the        sign-off ``parasitics`` of
+     (``eco_address_config``) leaves it without            cells (``eco_address_hit``).                 ``ssim_top_beam_last``
+     parasitics in sign-off's extraction.
+G2   The written bit drives the active copy       low      The bit is a double-drive scan flop          sign-off ``electrical``
+     800 um away and the read-back term, 0.32 pF           (``sg13g2_sdfrbpq_2``).
+     against 0.30 pF, and the repair round
+     stops in the resizer (RSZ-0074).
+G3   The neighbours' reset and scan-enable nets   medium   Each new flop takes the nearest net of the   sign-off ``electrical``; the ECO stops on
+     already carry eight loads, so the new                 same buffer tree with room; the script       any touched net over the limit
+     flops put three nets at nine against a                stops on a touched net over the limit.
+     limit of eight.
+G4   The own checks of ``beam_last`` went         high     Explicit rules for the ``-beam-last``        ``make own-checks`` in the release run
+     through a pattern rule on phony targets,              targets.
+     which make never applies: they reported
+     nothing to do and passed without running.
+==== ============================================ ======== ============================================ ========================================

@@ -17,13 +17,18 @@ section 8.2 of ``doc/plan.rst``. It holds four copies of the partition
 tile-store SRAMs in the 500 um south region. It has one supply pair (VDD,
 VSS) and two asynchronous clocks.
 
-The chip places the block from ``build/handoff/ssim_top/``:
-``ssim_top.gds``, ``ssim_top.lef``, ``ssim_top.v``, ``ssim_top.pg.v``,
-``ssim_top_{slow,typ,fast}.lib``, ``ssim_top_{slow,typ,fast}.spef`` and
-``ssim_top_{func,shift}.sdc``. The partition's set is in
-``build/handoff/ssim_part/``. Figures without another source are read
-from these views, as written by ``make handoff`` in the release run at
-commit c72f7df (``runs/release_1_0.rst``).
+The chip places release 1.1 of the block from
+``build/handoff/ssim_top_beam_last/``: ``ssim_top.gds``, ``ssim_top.lef``,
+``ssim_top.v``, ``ssim_top.pg.v``, ``ssim_top_{slow,typ,fast}.lib``,
+``ssim_top_{slow,typ,fast}.spef`` and ``ssim_top_{func,shift}.sdc``. The
+partition's set is in ``build/handoff/ssim_part/``. Release 1.1 adds
+``CONFIG.BEAM_LAST`` by an ECO on the routed top of release 1.0 and keeps
+its outline, pins, supplies, placement and partitions, so every figure
+below holds for both releases except where a table gives two. Figures
+without another source are read from the views written by
+``make handoff`` in the release runs (``runs/release_1_0.rst``,
+``runs/release_1_1.rst``). ``make handoff-top TOP_VARIANT=eco`` writes
+release 1.0's top into ``build/handoff/ssim_top/``.
 
 2. Signal pins
 ==============
@@ -230,23 +235,27 @@ view models the shift mode.
 
 The twelve chains are stitched in the layout. Their lengths in the
 signed-off netlists, as ``scripts/scan_flush.sh`` traced and flushed them
-in the release run's ``make signoff`` (``runs/release_1_0.rst``), are given
-in the following table.
+in the release runs (``runs/release_1_0.rst``, ``runs/release_1_1.rst``),
+are given in the following table. Release 1.1 adds the ECO's three
+flip-flops to chains 8 and 9.
 
-========== ========== ========== ========================================
-Chains     Clock      Length     Flip-flops
-========== ========== ========== ========================================
-0 to 7     clk_core   694        partition p holds chains 2p and 2p+1
-8 to 10    clk_core   1,210      the top's ``clk_core`` flip-flops
-11         clk_reg    85         the top's ``clk_reg`` flip-flops
-========== ========== ========== ========================================
+========== ========== ========== ========== ========================================
+Chains     Clock      1.0        1.1        Flip-flops
+========== ========== ========== ========== ========================================
+0 to 7     clk_core   694        694        partition p holds chains 2p and 2p+1
+8          clk_core   1,210      1,211      the top's ``clk_core`` flip-flops
+9          clk_core   1,210      1,212      the top's ``clk_core`` flip-flops
+10         clk_core   1,210      1,210      the top's ``clk_core`` flip-flops
+11         clk_reg    85         85         the top's ``clk_reg`` flip-flops
+========== ========== ========== ========== ========================================
 
-All 12 chains passed the flush (3,642 shift cycles at 40 ns). In func,
+All 12 chains passed the flush (3,642 shift cycles at 40 ns in release
+1.0, 3,648 in release 1.1). In func,
 ``scan_en`` and ``test_mode`` are held at 0. To shift, both are held at 1
 and both clocks run at 40 ns, since chain 11 runs on ``clk_reg``. Every
 clock gate is open while ``scan_en`` is high, and the resets must be held
 inactive, because ``test_mode`` bypasses their synchronizers. A load of
-the longest chain takes 48.4 us. ``test_mode`` has no timing arc in the
+the longest chain takes 48.4 us (48.5 us in release 1.1). ``test_mode`` has no timing arc in the
 Liberty (``check_liberty_ports``) and must be static. Neither SDC times a
 capture mode (``scan_en`` at 0, ``test_mode`` at 1).
 
@@ -272,7 +281,19 @@ The LEF asks for no halo. The 20 um edge between die edge and core
 holds the pins, their wiring and the strap ends, and the GDS extent
 equals the outline (``check_lef_gds``). The chip needs no keep-out beyond
 the spacing its tools hold to the obstructions and pins, and reaches the
-signal pins from outside the outline. The LEF has no antenna data.
+signal pins from outside the outline.
+
+In release 1.1 both LEFs carry antenna data on every signal pin
+(``scripts/handoff_antenna.py``). An input gives ``ANTENNAGATEAREA``, the
+sum of the gate areas of the cell pins on its net, and an output gives
+``ANTENNADIFFAREA``, the diffusion area of its driver, both from the
+kit's cell and SRAM LEFs and repeated on each layer of the pin. A pin
+whose net reaches only a partition pin takes that pin's figure from the
+partition's hand-off LEF. In the signed-off top every scan pin reaches a
+buffer first, so no top pin takes a partition figure. The partition's
+``test_mode`` has no figure, since its netlist leaves the port
+unconnected. The abstract that the top's flow reads is left without
+antenna data, as in release 1.0.
 
 9. IR drop
 ==========
@@ -309,10 +330,11 @@ is not part of these figures and is budgeted at the chip level.
 ====================
 
 ``make handoff`` runs ``make handoff-part`` and then ``make handoff-top``.
-Each calls ``scripts/handoff.sh`` on its level's signed-off database and
-writes the views in the following table into ``build/handoff/LEVEL/``.
-The release run built and checked them at commit c72f7df
-(``runs/release_1_0.rst``).
+Each calls ``scripts/handoff.sh`` on its level's signed-off database
+(the top's ``beam_last`` variant) and writes the views in the following
+table into ``build/handoff/LEVEL/`` (``build/handoff/ssim_top_beam_last/``
+for the top). The release runs built and checked them
+(``runs/release_1_0.rst``, ``runs/release_1_1.rst``).
 
 =========== ============================= ================ =====================================
 View        File                          Corner or mode   Made by
@@ -320,7 +342,9 @@ View        File                          Corner or mode   Made by
 Layout      ``LEVEL.gds``                 --               copy of ``6_final.gds``, the same
                                                            sha256 as sign-off's input
 Abstract    ``LEVEL.lef``                 --               ``write_abstract_lef``, obstructions
-                                                           by ``scripts/handoff_lef.py``
+                                                           by ``scripts/handoff_lef.py``,
+                                                           antenna data by
+                                                           ``scripts/handoff_antenna.py``
 Timing      ``LEVEL_{slow,typ,fast}.lib`` slow_1p08V_125C, ``write_timing_model`` on sign-off's
                                           typ_1p20V_25C,   SPEF, pg_pins and outline area by
                                           fast_1p32V_m40C  ``scripts/handoff_lib.py``
@@ -343,13 +367,15 @@ outline, pin names against GDS labels, each pin shape under a GDS pin
 shape on its layer, supplies only on TopMetal2 (TopMetal1 in the
 partition), the top's signal pins only on the south and west edges, every
 GDS metal shape under an obstruction or a pin, and the signal pins against
-the ports of ``LEVEL.v``. OpenSTA reads each corner's Liberty and links
+the ports of ``LEVEL.v``, and every signal pin with antenna data of
+its direction unless the netlist leaves it unconnected. OpenSTA reads each corner's Liberty and links
 ``LEVEL.v`` (``scripts/check_liberty_ports.tcl``), and all ports match in
 name and direction (239 at the top, 136 in the partition), with
 ``test_mode`` listed as the only port without an arc. No view names the
 withdrawn ``RM_IHPSG13_2P_512x32_c2_bm_bist``
 (``scripts/check_withdrawn.sh``). ``make handoff-faults`` saw each check
-fail on a damaged copy of the partition's views (ten cases,
+fail on a damaged copy of the partition's views (eleven cases in
+release 1.1, one of them a pin without antenna data,
 ``build/handoff/faults/``).
 
 Not checked are the Liberty's timing against the layout, as no second
@@ -396,12 +422,9 @@ The following items remain open for the chip.
   first flat pass (``README.md``), so the chip should time with the same
   copy.
 * The SPEF corners carry their capacitance scale only in ``*C_UNIT``.
-* The LEF has no antenna data, so the chip's router and antenna check
-  cannot see the gate area behind the block's inputs. The top handled
-  the same gap at its partitions by placing an ``sg13g2_antennanp``
-  diode beside each partition input and each gate that a partition
-  drives (``flow/ssim_top/route_prepare.tcl``). The chip should do the
-  same at the block's pins.
+* Release 1.0's LEF has no antenna data, so with it the chip's router
+  and antenna check cannot see the gate area behind the block's inputs.
+  Release 1.1's LEFs carry it (section 8).
 * The GDS holds no metal fill (no shape on the kit's fill datatype of
   any metal). Density is left to the chip's fill, and sign-off ran the
   kit's DRC deck without its density rules, as for a block.

@@ -18,7 +18,10 @@ the burst on the echo stream. A controller sets it up and starts bursts
 through an asynchronous register port.
 
 Everything below is seen at the ports of ``ssim_top``, except section 10,
-which gives the ports of the hardened partition ``ssim_part``.
+which gives the ports of the hardened partition ``ssim_part``. The document
+describes release 1.1. Release 1.0 has no ``CONFIG.BEAM_LAST`` (bit 8 reads
+0 and ``echo_last`` marks word 2,047 only) and shorter scan chains
+(section 8). Both releases have the same ports.
 
 2. Ports
 ========
@@ -45,7 +48,7 @@ Port                     Dir   Clock     Description
 ``tile_data[63:0]``      in    clk_core  two cell records
 ``echo_valid``           out   clk_core  echo word valid
 ``echo_ready``           in    clk_core  echo word taken when both are high
-``echo_last``            out   clk_core  last word of a burst (word 2,047)
+``echo_last``            out   clk_core  last word of a burst or of a beam (5.5)
 ``echo_data[63:0]``      out   clk_core  one sample of both channels
 ``scan_en``              in    --        scan shift enable, 0 in functional mode
 ``test_mode``            in    --        test mode, 0 in functional mode
@@ -154,7 +157,8 @@ Address   Name               Access Fields
 ``0x01``  ``STATUS``         R      [2:0] ``PHASE``, [5:4] ``OUTSTANDING``
 ``0x02``  ``ERRORS``         R/W1C  [0] ``TILE_LAST``, [1] ``START_OVERRUN``,
                                     [2] ``SATURATED``
-``0x03``  ``CONFIG``         RW     [2:0] ``GROUP``, [7:4] ``SCALE``
+``0x03``  ``CONFIG``         RW     [2:0] ``GROUP``, [7:4] ``SCALE``,
+                                    [8] ``BEAM_LAST``
 ``0x04``  ``BURST_COUNT``    R      bursts completed since core reset
 ``0x05``  ``CONTENTION``     R      stall cycles from lane contention since
                                     core reset
@@ -180,6 +184,9 @@ draining the pipeline, and 4 transforming and reading out.
 sent their last echo word (0 to 2). ``BURST_COUNT`` and ``CONTENTION`` are
 32-bit counters that wrap.
 
+``CONFIG.BEAM_LAST`` selects how ``echo_last`` frames the echo stream
+(section 5.5). It is 0 after a core reset.
+
 ``ERRORS`` bits are sticky and are cleared by writing 1 to them.
 ``TILE_LAST`` is set when ``tile_last`` differs from 1 at beat 511 or from
 0 at any other beat of a tile. ``START_OVERRUN`` is set by a ``START``
@@ -193,7 +200,16 @@ output saturates (section 5.4).
 settings. A read returns the value last written. A burst uses the settings
 as they stand in the cycle in which it begins accumulating, so a write
 during a burst takes effect from the next burst that begins accumulating
-after it.
+after it. ``BEAM_LAST`` is a setting like the others.
+
+The settings are copied into the burst's own copy on the rising edge of
+``clk_core`` that ends its first accumulating cycle. A write that reaches
+the settings on that same edge is not in the copy and is used from the
+following burst. A register write reaches the settings on the fourth
+rising edge of ``clk_core`` after the ``clk_reg`` edge that samples
+``reg_req`` (two synchronizer stages, then the access cycle). A queued
+burst takes its copy on the third rising edge of ``clk_core`` after the
+previous burst's last echo word is transferred.
 
 A ``START`` write opens the tile port for one more burst. One burst can run
 and one more can be queued: a ``START`` while two bursts are outstanding is
@@ -315,7 +331,20 @@ Bits                 Content
 ``echo_data[63:48]`` channel 1, imaginary
 ==================== ============================
 
-``echo_last`` is high with word 2,047 only.
+``echo_last`` follows the burst's ``BEAM_LAST`` setting, as given in the
+following table.
+
+============== ==========================================================
+``BEAM_LAST``  ``echo_last`` is high with
+============== ==========================================================
+0              word 2,047 only, once a burst
+1              the last sample of every beam (words 63, 127, ..., 2,047),
+               32 times a burst
+============== ==========================================================
+
+The end of a burst is word 2,047 in both settings. ``STATUS.OUTSTANDING``,
+``BURST_COUNT`` and the start of a queued burst follow it, not
+``echo_last``.
 
 6. Streams and sequencing
 =========================
@@ -416,16 +445,19 @@ With ``test_mode`` high every reset synchronizer output follows its reset
 pin, and every clock gate is open while ``scan_en`` is high. Scan shift
 runs both clocks at 25 MHz with ``scan_en`` and ``test_mode`` high. Chains
 are stitched in the layout. Their lengths in the signed-off netlists, as
-``scripts/scan_flush.sh`` traces and flushes them (``make signoff`` of the
-release run, ``runs/release_1_0.rst``), are given below.
+``scripts/scan_flush.sh`` traces and flushes them, are given below for
+both releases (``runs/release_1_0.rst``, ``runs/release_1_1.rst``).
+Release 1.1 adds its three new flip-flops to chains 8 and 9.
 
-================= ================================ ==========
-Chains            Flip-flops                       Length
-================= ================================ ==========
-0 to 7            partitions, two chains each      694
-8 to 10           top, ``clk_core``                1,210
-11                top, ``clk_reg``                 85
-================= ================================ ==========
+================= ================================ ========== ==========
+Chains            Flip-flops                       1.0        1.1
+================= ================================ ========== ==========
+0 to 7            partitions, two chains each      694        694
+8                 top, ``clk_core``                1,210      1,211
+9                 top, ``clk_core``                1,210      1,212
+10                top, ``clk_core``                1,210      1,210
+11                top, ``clk_reg``                 85         85
+================= ================================ ========== ==========
 
 9. Timing at the ports
 ======================

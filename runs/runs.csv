@@ -31,3 +31,6 @@ ssim_top_route_third,ssim_top,eco_before,-0.311,,0.034,,0,,2d84b27
 ssim_top_route_third,ssim_top,signoff,0.050,0.00,0.036,0,0,642151,2d84b27
 release_1_0,ssim_part,signoff,0.012,0.00,0.028,0,0,341896,c72f7df
 release_1_0,ssim_top,signoff,0.050,0.00,0.036,0,0,642151,c72f7df
+ssim_top_beam_last_eco,ssim_top_beam_last,signoff_first,0.034,0.00,0.036,0,0,642510,ddfdebd with uncommitted ECO changes
+ssim_top_beam_last_eco,ssim_top_beam_last,eco_before,0.065,,0.036,,0,,215c99d
+ssim_top_beam_last_eco,ssim_top_beam_last,signoff_partial,0.036,,0.036,,,642450,215c99d
