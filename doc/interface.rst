@@ -377,7 +377,9 @@ gives the ``clk_core`` cycles of the testbench's ``workload`` run on the
 signed-off design (``bench_burst_cycles`` and
 ``bench_isolated_burst_cycles`` in ``runs/signoff.csv``, from the sign-off
 runs of ``runs/ssim_part_signoff_pass.rst`` and
-``runs/ssim_top_route_third.rst``).
+``runs/ssim_top_route_third.rst``). In release 1.1 the run measures both
+with ``BEAM_LAST`` at 0 and at 1, and both settings give the same
+figures (sign-off of ``ssim_top_beam_last``, ``runs/release_1_1.rst``).
 
 ======================================================== =========== ===========
 Measurement                                              Bound       Measured

@@ -34,3 +34,6 @@ release_1_0,ssim_top,signoff,0.050,0.00,0.036,0,0,642151,c72f7df
 ssim_top_beam_last_eco,ssim_top_beam_last,signoff_first,0.034,0.00,0.036,0,0,642510,ddfdebd with uncommitted ECO changes
 ssim_top_beam_last_eco,ssim_top_beam_last,eco_before,0.065,,0.036,,0,,215c99d
 ssim_top_beam_last_eco,ssim_top_beam_last,signoff_partial,0.036,,0.036,,,642450,215c99d
+release_1_1,ssim_part,signoff,0.012,0.00,0.028,0,0,341896,07bf68e
+release_1_1,ssim_top,signoff,0.050,0.00,0.036,0,0,642151,07bf68e
+release_1_1,ssim_top_beam_last,signoff,0.036,0.00,0.036,0,0,642448,07bf68e

@@ -28,3 +28,18 @@ ssim_top,setup_slack_ns,0.050218
 ssim_top,synth_cells,30201
 ssim_top,timed_endpoints,23325
 ssim_top,wire_length_um,2.48881e+06
+ssim_top_beam_last,bench_burst_cycles,12908
+ssim_top_beam_last,bench_isolated_burst_cycles,13417
+ssim_top_beam_last,cell_area_um2,642448
+ssim_top_beam_last,core_area_um2,5.93676e+06
+ssim_top_beam_last,die_area_um2,6.15402e+06
+ssim_top_beam_last,excepted_endpoints,8854
+ssim_top_beam_last,exceptions,16
+ssim_top_beam_last,hold_slack_ns,0.036008
+ssim_top_beam_last,max_delays_ns,48.695
+ssim_top_beam_last,period_ns,8.695
+ssim_top_beam_last,power_mw,96.8338
+ssim_top_beam_last,setup_slack_ns,0.035938
+ssim_top_beam_last,synth_cells,30228
+ssim_top_beam_last,timed_endpoints,23343
+ssim_top_beam_last,wire_length_um,2.49209e+06

@@ -12,6 +12,24 @@ from the memory release: each channel uses two two-port 256x32 banks
 
 ![ssim_top routed, 3,340 x 1,842.52 um](runs/ssim_top_release.png)
 
+## Releases
+
+| Release | Commit | What it is | Sign-off | Record |
+|---|---|---|---|---|
+| 1.1 | 07bf68e | release 1.0 with `CONFIG.BEAM_LAST` (echo framing by beam), an ECO on the routed top | SIGNOFF PASS: `ssim_part`, `ssim_top` and `ssim_top_beam_last`, normal and `--release` | `runs/release_1_1.rst` |
+| 1.0 | c72f7df | the full design, both levels from RTL | SIGNOFF PASS at both levels | `runs/release_1_0.rst` |
+
+Release 1.1 adds one register bit. With `CONFIG.BEAM_LAST` at 1,
+`echo_last` marks the last sample of every beam (32 times a burst)
+rather than only word 2,047; the end of a burst is word 2,047 in both
+settings (`doc/interface.rst` 4.3 to 5.5). It was made as an ECO on
+release 1.0's signed-off top (`eco/beam_last/`): the patch to the RTL
+and bench is applied to a copy that make synthesizes as the equivalence
+reference, and a script adds 11 cells to the routed database without
+moving any existing cell (`runs/ssim_top_beam_last_eco.rst`). The RTL
+of release 1.0 stays frozen at commit b5115a6, and its layouts are
+still rebuilt by make. The partition is the same in both releases.
+
 **Release 1.0 is commit c72f7df, and both levels are signed off.** One
 run from a clean checkout (`scripts/release.sh`: `make signoff`,
 `make handoff`, `make handoff-faults`, then `signoff run ... --release`
@@ -57,10 +75,37 @@ check reads them in the release run, are 22,404 for the partition
 polynomials directly. With the partitions the design has 113,880
 logic cells (`all_levels_cells`).
 
+### Release 1.1
+
+The release 1.1 run (`runs/release_1_1.rst`) signed off the partition
+and release 1.0's top again with the figures above, and the ECO's own
+configuration `ssim_top_beam_last` with those below. It applies the same
+locked limits as `ssim_top`, and its own goals on the ECO's size.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off of `ssim_top_beam_last` | SIGNOFF PASS | PASS, 31 checks, and with `--release` | release 1.1 run |
+| Top setup and hold slack, extracted | at least 0 | +0.036 ns (slow), +0.036 ns | same |
+| Top IR drop, power | at most 1.0% | 0.18%, 96.8 mW | same |
+| DRC, LVS, antennas, gate simulation, equivalence with the patched RTL | clean | clean | same |
+| Frozen against release 1.0's routed top | placement, pins, pin order, outline kept | kept | sign-off `frozen`, same |
+| Cells added (ECO goal) | at most 27, the patched synthesis's 30,228 less the frozen 30,201 | 11 | sign-off `goals`, same |
+| Cells moved (ECO goal) | none | none (0 resized, 0 removed) | same |
+| Nets rerouted (ECO goal) | at most 250 | 210 | same |
+| Burst bounds with `BEAM_LAST` at 0 and 1 | at most 13,500 cycles | 12,908 and 13,417 at both settings | bench `workload`, same |
+| Coverage, lines and branches | at least 90% | 99.7%, 99.4% | sign-off `coverage`, same |
+| Mutants | sign-off bars | 93.3% all, 85% control | sign-off `mutants`, same |
+| Scan flush, new chain lengths | every chain | 12 of 12 (chains 8 and 9 now 1,211 and 1,212) | `make own-checks`, same |
+| Flat timing, four-state, floorplan on `beam_last` | pass | setup +0.038 ns, hold +0.025 ns; pass; pass | same |
+| Hand-off views with antenna data | every signal pin | 239 of 239 top pins, 135 of 136 partition pins (`test_mode` unconnected) | `make handoff`, same |
+
 ## Closed
 
 * Both levels signed off at release 1.0 (above), with the lock's goals
   met and `signoff/pending` empty.
+* Release 1.1: `CONFIG.BEAM_LAST` as a functional ECO on release 1.0's
+  routed top, signed off in its own configuration with its goals met,
+  its own checks passing, and its hand-off views with antenna data.
 * Hand-off views of both levels, built by `make handoff` and checked
   against each other (below); `doc/integration.rst` gives the chip
   team's data.
@@ -71,14 +116,17 @@ logic cells (`all_levels_cells`).
 ## Hand-off views
 
 `make handoff` writes, for each level from its signed-off database
-(`ssim_part` base, `ssim_top` eco), the views below into
-`build/handoff/LEVEL/`. They are build products and are not committed.
-The release run built them at commit c72f7df (`runs/release_1_0.rst`).
+(`ssim_part` base, `ssim_top` beam_last for release 1.1), the views below
+into `build/handoff/ssim_part/` and `build/handoff/ssim_top_beam_last/`;
+`make handoff-top TOP_VARIANT=eco` writes release 1.0's top into
+`build/handoff/ssim_top/`. They are build products and are not
+committed. The release runs built them (`runs/release_1_0.rst`,
+`runs/release_1_1.rst`).
 
 | View | Files | Make target | How it is made |
 |---|---|---|---|
 | Layout | `LEVEL.gds` (the top's with the partitions merged) | `make handoff-part`, `make handoff-top` | the signed-off GDS |
-| Abstract | `LEVEL.lef` | same | `write_abstract_lef`; Metal1 to Metal5 blocked over the outline, TopMetal1 and TopMetal2 blocked only where the GDS has metal that is not a pin (`scripts/handoff_lef.py`) |
+| Abstract | `LEVEL.lef` | same | `write_abstract_lef`; Metal1 to Metal5 blocked over the outline, TopMetal1 and TopMetal2 blocked only where the GDS has metal that is not a pin (`scripts/handoff_lef.py`); antenna gate and diffusion areas on every signal pin from the cells it reaches (`scripts/handoff_antenna.py`, release 1.1) |
 | Timing | `LEVEL_slow.lib`, `LEVEL_typ.lib`, `LEVEL_fast.lib` | same | `write_timing_model`, one corner a session, on sign-off's extraction, without driving cells; supplies as pg_pins and the outline as area (`scripts/handoff_lib.py`) |
 | Netlist | `LEVEL.v`, `LEVEL.pg.v` | same | `write_verilog`, without physical-only cells, and with supply pins and every cell |
 | Parasitics | `LEVEL_slow.spef`, `LEVEL_typ.spef`, `LEVEL_fast.spef` | same | `signoff run --only parasitics` on the same database |
@@ -93,18 +141,23 @@ against GDS labels, each pin shape under a GDS pin shape on its layer,
 supply pins on TopMetal2 at the top and TopMetal1 in the partition, the
 top's signal pins on the south and west edges only, every metal shape of
 the GDS under an obstruction or a pin, and the signal pins against the
-netlist's ports); each corner's Liberty read by OpenSTA, linked with
+netlist's ports, and every signal pin with antenna data unless the
+netlist leaves it unconnected); each corner's Liberty read by OpenSTA, linked with
 the netlist and compared port by port in name and direction; and every
 view free of the withdrawn shape. `make handoff-faults` damages a copy of
-the partition's views ten ways (outline, pin name, pin layer, a missing
-obstruction, supply layer, pin edge, netlist port, Liberty pin, Liberty
-direction, withdrawn name) and fails unless each check fails.
+the partition's views eleven ways (outline, pin name, pin layer, a
+missing obstruction, supply layer, pin edge, netlist port, antenna data,
+Liberty pin, Liberty direction, withdrawn name) and fails unless each
+check fails.
 
 What is not checked: the Liberty's timing against the layout (no
 second sign-off reads the views), the SPEF against another extractor,
 LVS of the hand-off netlists against the hand-off GDS (sign-off's LVS
 passed on the same layouts), and the SDCs beyond OpenSTA writing them.
-The LEFs have no antenna data. The three SPEF corners come from the
+Release 1.0's LEFs have no antenna data. In release 1.1 every
+signal pin has it except the partition's `test_mode`, which its netlist
+leaves unconnected; no top pin reaches a partition pin without a buffer
+between them, so none takes the partition's figure. The three SPEF corners come from the
 kit's one rule set and differ only in their capacitance unit.
 
 ## Documents
@@ -150,27 +203,45 @@ packages).
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command: model tests, bench with coverage and mutants at both levels, update latency, four-state simulation at both levels, partition through placement, top through synthesis, withdrawn-shape check, early sign-off at both levels |
-| `make signoff` | both levels to GDS from a clean checkout, the partition's views, the sign-off command at both levels (`--record`), scan flush at both levels, flat timing, four-state simulation, update latency and withdrawn-shape check; reports each step that failed |
+| `make test` | the CI test command: model tests and the antenna script's unit test, bench with coverage and mutants at both levels, the ECO configuration's lock, design and bench on the patched copy with its four-state run, update latency, four-state simulation at both levels, partition through placement, top through synthesis, withdrawn-shape check, early sign-off at both levels |
+| `make signoff` | `make layout` (both levels to GDS, the partition's views, the top's ECO of release 1.0 and the `beam_last` ECO of release 1.1), the sign-off command on `ssim_part`, `ssim_top` and `ssim_top_beam_last` (`--record`), then the own checks: scan flush, flat timing, floorplan and four-state on both top variants, and scan flush, four-state, update latency and withdrawn shape for the rest; reports each step that failed |
+| `make own-checks` | the own checks of `make signoff` alone; `make check-flat TOP_VARIANT=beam_last` and the other `check-*` targets run one |
 | `make part-final`, `make part-abstract` | partition to GDS, and its LEF and Liberty from the routed database, one corner a session |
 | `make top-final` | top level to GDS, with the partition's layout merged in (variant `base`) |
-| `make top-eco` | ECO on the routed top against sign-off's extraction of it, then GDS again (variant `eco`, which sign-off reads) |
+| `make top-eco` | ECO on the routed top against sign-off's extraction of it, then GDS again (variant `eco`, release 1.0) |
+| `make eco-source`, `make eco-synth` | release 1.1's patch applied to a copy of `rtl/`, `tb/` and `model/` in `build/eco/beam_last/src`, and that copy synthesized as the equivalence reference |
+| `make eco-edit`, `make eco-layout` | the `BEAM_LAST` edit of the `eco` variant into `beam_last_edit`, then sign-off's extraction of it and the repair round into `beam_last` with its GDS |
 | `make memories` | memory list from the installed kit, without the withdrawn shape |
 | `make handoff` | hand-off views of both levels from the signed-off databases, and their checks |
 | `make handoff-faults` | each hand-off check on a damaged copy of the partition's views, which must fail |
-| `scripts/release.sh` | the release run: `make signoff`, `make handoff`, `make handoff-faults` and `signoff run --release` at both levels, with logs and durations in `build/release` |
+| `scripts/release.sh` | the release run: `make layout`, the partition's sign-off, then both tops' sign-off side by side beside `make own-checks`, `make handoff`, `make handoff-faults` and `signoff run --release` on all three configurations, with logs and durations in `build/release` |
 
 Each stage reruns when the content of its inputs changes, not their
 dates (`flow/common/stage.sh`).
+
+CI (`.ci/run`) runs `make test` only: it built and passed on a clean
+clone of commit 07bf68e with an empty home folder in 667 s on eight
+threads. The layouts, the full sign-off of the three configurations, the
+own checks on both top variants and the hand-off views run in
+`make signoff` and `make handoff`, or together in `scripts/release.sh`,
+which took about 2 hours 30 minutes from a clean checkout
+(`runs/release_1_1.rst`).
 
 ## Open items
 
 Nothing is open in `signoff/pending`. What remains open or unchecked:
 
-* The hand-off LEFs carry no antenna data. The top met the same gap at
-  its partitions with a diode beside each partition input and each gate
-  that a partition drives (`flow/ssim_top/route_prepare.tcl`), and the
-  chip must do the same (`doc/integration.rst` section 11).
+* Release 1.0's hand-off LEFs carry no antenna data; release 1.1's do.
+* The ECO script's stop on a touched net over the fanout limit was not
+  seen to fail on a bad input; sign-off's `electrical` check covers the
+  same limit on the result.
+* The top scan pins that reach a partition pin take the partition LEF's
+  antenna figure (design review E4), but in the signed-off top every scan
+  pin reaches a buffer first, so that path is exercised only by
+  `tests/test_handoff_antenna.py` on hand-made views.
+* The release 1.1 top's setup slack is +0.036 ns against release 1.0's
+  +0.050 ns, and the 1.1 top must be judged again at sign-off after any
+  further edit.
 * No hand-off view models the shift mode: the Liberty is timed with the
   flow's functional SDC (scan enable free for hold, `test_mode` at 0),
   and no SDC times a scan capture mode.
