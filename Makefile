@@ -191,7 +191,7 @@ eco-synth: eco-source top-synth
 # The edit itself, on release 1.0's signed-off top
 eco-edit: eco-synth top-eco
 	@$(STAGE) $(ECO_STAMPS)/edit $(TOP_VARIANTS)/beam_last_edit/6_final.odb \
-	  $(TOP_WORK)/stamps/eco eco/beam_last/eco.tcl -- \
+	  $(TOP_WORK)/stamps/eco eco/beam_last/eco.tcl eco/beam_last/fanout.tcl -- \
 	  bash -c '$(TOP_ORFS) run FLOW_VARIANT=beam_last_edit ECO_FROM=eco \
 	             RUN_SCRIPT=$(ROOT)/eco/beam_last/eco.tcl RUN_LOG_NAME_STEM=6_0_beam_last && \
 	           $(TOP_ORFS) FLOW_VARIANT=beam_last_edit do-6_report && \

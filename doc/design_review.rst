@@ -187,7 +187,7 @@ ID   Failing case                                 Severity Fix                  
 ==== ============================================ ======== ============================================ ========================================
 E1   The Makefile, hand-off and flat-timing       high     The ECO reads ``eco`` and writes             ``make signoff`` runs the own checks on
      scripts read only the top's ``eco``                   ``beam_last_edit`` and ``beam_last``; the    both variants; release run
-     variant, so a 1.1 layout written there               own checks and ``scripts/handoff.sh`` take   (``runs/release_1_1.rst``): 1.0 layouts
+     variant, so a 1.1 layout written there                own checks and ``scripts/handoff.sh`` take   (``runs/release_1_1.rst``): 1.0 layouts
      would keep the 1.0 stamp and be compared              the variant, ``eco`` by default.             as before, scan flush, flat timing and
      with the 1.0 synthesis, and one written                                                            hand-off on ``beam_last``
      elsewhere would leave the checks on 1.0.
@@ -221,8 +221,9 @@ G2   The written bit drives the active copy       low      The bit is a double-d
      stops in the resizer (RSZ-0074).
 G3   The neighbours' reset and scan-enable nets   medium   Each new flop takes the nearest net of the   sign-off ``electrical``; the ECO stops on
      already carry eight loads, so the new                 same buffer tree with room; the script       any touched net over the limit
-     flops put three nets at nine against a                stops on a touched net over the limit.
-     limit of eight.
+     flops put three nets at nine against a                stops on a touched net over the limit.       (``eco/beam_last/fanout.tcl``), seen to
+     limit of eight.                                                                                    stop on a net of nine loads in
+                                                                                                        ``tests/test_eco_fanout.py``
 G4   The own checks of ``beam_last`` went         high     Explicit rules for the ``-beam-last``        ``make own-checks`` in the release run
      through a pattern rule on phony targets,              targets.
      which make never applies: they reported

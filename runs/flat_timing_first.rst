@@ -3,9 +3,9 @@
 .. First flat timing of the top with its four partitions
 .. ============================================================
 
-==============================================
+===============================================
 Flat timing: top and four partitions, first run
-==============================================
+===============================================
 
 Run
 ===

@@ -3,9 +3,9 @@
 .. Flat timing of the layouts repaired at sign-off's corners
 .. ============================================================
 
-==============================================
+================================================
 Flat timing: second run, after the corner repair
-==============================================
+================================================
 
 Run
 ===

@@ -3,9 +3,9 @@
 .. Flat timing of the signed-off layouts
 .. ============================================================
 
-=====================================
+=======================================
 Flat timing: third run, both signed off
-=====================================
+=======================================
 
 Run
 ===

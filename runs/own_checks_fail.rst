@@ -3,9 +3,9 @@
 .. The project's own checks, each seen to fail on a bad input
 .. ============================================================
 
-=============================================
+==============================================
 Own checks: failures on deliberately bad input
-=============================================
+==============================================
 
 Each of the project's own checks was run once on a good and once on a bad
 input. The bad inputs were made in scratch folders under ``build/`` and

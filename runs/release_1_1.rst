@@ -59,7 +59,7 @@ unchanged and added those of ``ssim_top_beam_last``.
 Figure                      ssim_part        ssim_top (1.0)   ssim_top_beam_last
 =========================== ================ ================ ==================
 Verdict, normal run         SIGNOFF PASS, 29 SIGNOFF PASS, 30 SIGNOFF PASS, 31
-Verdict, ``--release``      SIGNOFF PASS, 30           SIGNOFF PASS, 31           SIGNOFF PASS, 32
+Verdict, ``--release``      SIGNOFF PASS, 30 SIGNOFF PASS, 31 SIGNOFF PASS, 32
 Setup slack, slow           +0.012 ns        +0.050 ns        +0.036 ns
 Hold slack                  +0.028 ns        +0.036 ns        +0.036 ns
 IR drop, worst rail         0.035%           0.178%           0.178%

@@ -3,9 +3,9 @@
 .. Partition repaired at sign-off's corners: SIGNOFF PASS
 .. ============================================================
 
-===================================================
+======================================================
 ssim_part third pass: repair at the extraction corners
-===================================================
+======================================================
 
 Run
 ===

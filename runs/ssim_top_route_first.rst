@@ -3,9 +3,9 @@
 .. Top level routed to GDS and signed off for the first time
 .. ============================================================
 
-=========================================
+==========================================
 ssim_top first full pass: GDS and sign-off
-=========================================
+==========================================
 
 Run
 ===

@@ -8,16 +8,22 @@ SIGNOFF_CORES ?= 8
 PART_BASE     := build/ssim_part/results/ihp-sg13g2/ssim_part/base
 TOP_BASE      := build/ssim_top/results/ihp-sg13g2/ssim_top/base
 
-.PHONY: test test-model test-function test-eco test-latency test-four-state test-flow test-early
+.PHONY: test test-docs test-model test-function test-eco test-latency test-four-state test-flow test-early
 
-test: test-model test-function test-eco test-latency test-four-state test-flow test-early
+test: test-docs test-model test-function test-eco test-latency test-four-state test-flow test-early
 	@echo "make test: every step passed"
 
 # ------------------------------------------------------------
-# Reference model
+# Documents: every reStructuredText file parses without a warning
+# ------------------------------------------------------------
+test-docs:
+	$(PYTEST_PYTHON) scripts/check_docs.py $(sort $(wildcard doc/*.rst runs/*.rst))
+
+# ------------------------------------------------------------
+# Reference model, hand-off antenna figures, ECO fanout stop
 # ------------------------------------------------------------
 test-model:
-	$(PYTEST_PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_handoff_antenna.py
+	$(PYTEST_PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_handoff_antenna.py tests/test_eco_fanout.py
 
 # ------------------------------------------------------------
 # Bench, coverage and mutants at both levels

@@ -8,6 +8,8 @@
 # keeps its place; only the new cells are legalized and only the nets
 # that they touch are rerouted.
 source $::env(SCRIPTS_DIR)/load.tcl
+# load_count and check_fanout
+source [file join [file dirname [info script]] fanout.tcl]
 load_design ../$::env(ECO_FROM)/6_final.odb ../$::env(ECO_FROM)/6_final.sdc
 
 set block [ord::get_db_block]
@@ -126,20 +128,8 @@ proc nearest_copy {source target registers} {
   return $best
 }
 
-# Loads that count against the fanout limit: antenna diodes do not
-proc load_count {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
-      incr count
-    }
-  }
-  return $count
-}
-
 # A neighbour's reset or scan enable net is often full: the new flop takes
 # the nearest net of the same buffer tree that still has room
-set fanout_limit 8
 proc spare_copy {net target} {
   global fanout_limit
   set nets [list [buffer_source $net]]
@@ -377,11 +367,7 @@ foreach net [dict values $touched] {
   }
 }
 # No touched net may end over the fanout limit
-foreach net [dict values $touched] {
-  if {[$net getSigType] eq "SIGNAL" && ![string match clknet* [$net getName]] && [load_count $net] > $fanout_limit} {
-    utl::error ECO 11 "[$net getName] has [load_count $net] loads, more than $fanout_limit"
-  }
-}
+check_fanout [dict values $touched]
 puts "ECO nets rerouted: [dict size $touched]"
 puts "ECO nets: [lsort [dict keys $touched]]"
 
