@@ -235,7 +235,7 @@ TOP_RTL       := $(if $(filter-out eco,$(TOP_VARIANT)),$(ECO_SOURCE)/rtl,rtl)
 TOP_CHECKS    := check-scan-top check-flat check-floorplan-top check-four-state-top
 SIGNOFF_RUNS  := signoff-part signoff-top signoff-top-beam-last
 OWN_CHECKS    := check-scan-part $(TOP_CHECKS) $(addsuffix -beam-last,$(TOP_CHECKS)) \
-                 check-four-state-part check-latency check-withdrawn
+                 check-four-state-part check-latency check-withdrawn check-layout-hashes
 SIGNOFF_STEPS := $(SIGNOFF_RUNS) $(OWN_CHECKS)
 
 .PHONY: signoff own-checks layout $(SIGNOFF_STEPS)
@@ -303,6 +303,12 @@ check-latency:
 
 check-withdrawn:
 	scripts/check_withdrawn.sh build
+
+# The layouts and netlists of both releases against the hashes recorded
+# from the release build (runs/layout_hashes.txt, written by
+# scripts/layout_hashes.sh write)
+check-layout-hashes:
+	scripts/layout_hashes.sh check runs/layout_hashes.txt
 
 # ------------------------------------------------------------
 # Hand-off views

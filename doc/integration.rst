@@ -20,6 +20,7 @@ VSS) and two asynchronous clocks.
 The chip places release 1.1 of the block from
 ``build/handoff/ssim_top_beam_last/``: ``ssim_top.gds``, ``ssim_top.lef``,
 ``ssim_top.v``, ``ssim_top.pg.v``, ``ssim_top_{slow,typ,fast}.lib``,
+``ssim_top_shift_{slow,typ,fast}.lib``,
 ``ssim_top_{slow,typ,fast}.spef`` and ``ssim_top_{func,shift}.sdc``. The
 partition's set is in ``build/handoff/ssim_part/``. Release 1.1 adds
 ``CONFIG.BEAM_LAST`` by an ECO on the routed top of release 1.0 and keeps
@@ -227,8 +228,14 @@ Ports                       Arc             slow           typ            fast
 The stream inputs must be held up to 2.75 ns after ``clk_core`` at the pin
 at slow, because the port registers are clocked about 3.76 ns after it.
 The Liberty was written from the flow's ``6_final.sdc``, which is the
-func mode with ``test_mode`` at 0 and ``scan_en`` timed for hold only. No
-view models the shift mode.
+func mode with ``test_mode`` at 0 and ``scan_en`` timed for hold only.
+The shift models (``LEVEL_shift_*.lib``) are written from the shift SDC
+after the tree, with ``scan_en`` (and at the top ``test_mode``) held at
+1; they give the scan ports' arcs for a chip-level shift analysis at the
+40 ns shift clock. At the top's slow corner ``scan_in[0]`` needs
+-0.86 ns of setup and 0.94 ns of hold, and ``scan_out[0]`` comes 5.98
+to 7.29 ns after ``clk_core`` across its load table (read from the
+working build of this commit's layouts, which equal the release run's).
 
 7. Scan
 =======
@@ -348,6 +355,10 @@ Abstract    ``LEVEL.lef``                 --               ``write_abstract_lef`
 Timing      ``LEVEL_{slow,typ,fast}.lib`` slow_1p08V_125C, ``write_timing_model`` on sign-off's
                                           typ_1p20V_25C,   SPEF, pg_pins and outline area by
                                           fast_1p32V_m40C  ``scripts/handoff_lib.py``
+Shift       ``LEVEL_shift_{slow,typ,``    the same three   the same, timed with the shift
+timing      ``fast}.lib``                 corners, shift   mode's SDC after the tree (scan
+                                                           enable held at 1, at the top test
+                                                           mode too), without driving cells
 Netlist     ``LEVEL.v``, ``LEVEL.pg.v``   --               ``write_verilog``, without and with
                                                            supplies
 Parasitics  ``LEVEL_{slow,typ,fast}``     the same three   ``signoff run --only parasitics``
@@ -368,15 +379,19 @@ shape on its layer, supplies only on TopMetal2 (TopMetal1 in the
 partition), the top's signal pins only on the south and west edges, every
 GDS metal shape under an obstruction or a pin, and the signal pins against
 the ports of ``LEVEL.v``, and every signal pin with antenna data of
-its direction unless the netlist leaves it unconnected. OpenSTA reads each corner's Liberty and links
-``LEVEL.v`` (``scripts/check_liberty_ports.tcl``), and all ports match in
-name and direction (239 at the top, 136 in the partition), with
-``test_mode`` listed as the only port without an arc. No view names the
+its direction unless the netlist leaves it unconnected. OpenSTA reads each corner's Liberty of both
+modes and links ``LEVEL.v`` (``scripts/check_liberty_ports.tcl``), and
+all ports match in name and direction (239 at the top, 136 in the
+partition). In the functional models ``test_mode`` is the only port
+without an arc. The shift models must time every scan port, and do; the
+ports that their case analysis holds carry no arc there (``scan_en`` and
+``test_mode`` at the top, and ``rst_core_n`` too in the partition, whose
+shift SDC holds the core reset inactive). No view names the
 withdrawn ``RM_IHPSG13_2P_512x32_c2_bm_bist``
 (``scripts/check_withdrawn.sh``). ``make handoff-faults`` saw each check
-fail on a damaged copy of the partition's views (eleven cases in
-release 1.1, one of them a pin without antenna data,
-``build/handoff/faults/``).
+fail on a damaged copy of the partition's views (twelve cases, among
+them a pin without antenna data and a shift model whose ``scan_in[1]``
+has no arc, ``build/handoff/faults/``).
 
 Not checked are the Liberty's timing against the layout, as no second
 sign-off reads it, and the SPEF against an independent extractor. The
@@ -428,4 +443,9 @@ The following items remain open for the chip.
 * The GDS holds no metal fill (no shape on the kit's fill datatype of
   any metal). Density is left to the chip's fill, and sign-off ran the
   kit's DRC deck without its density rules, as for a block.
-* No scan capture mode is timed, and no view models the shift mode.
+* No scan capture mode is timed. The shift models are first written in
+  this release's hand-off. The scan ports' arcs in them have the same
+  kinds as in the functional models, which leave ``scan_en`` free, and
+  differ from them by at most 0.11 ps at any corner (compared on the
+  working build's views); the models differ in the ports that the shift
+  mode holds.

@@ -34,15 +34,21 @@ failed=()
 for corner in slow typ fast; do
     name=$(echo "$corner" | tr a-z A-Z)_LIB_FILES
     libs=$("${orfs[@]}" "print-$name" | sed -n "s/^$name: //p")
-    if [[ -z "$libs" || ! -f "$out/${level}_$corner.lib" ]]; then
-        echo "check_handoff: no $name or no $out/${level}_$corner.lib"
-        failed+=("lib_$corner")
-        continue
-    fi
-    CHECK_DESIGN="$level" CHECK_LIB="$out/${level}_$corner.lib" CHECK_NETLIST="$out/$level.v" CHECK_LINK_LIBS="$libs" \
-        timeout 900 sta -no_splash -exit scripts/check_liberty_ports.tcl > "$out/check_lib_$corner.log" 2>&1
-    grep "^check_liberty_ports" "$out/check_lib_$corner.log"
-    grep -q "^check_liberty_ports: PASS" "$out/check_lib_$corner.log" || failed+=("lib_$corner")
+    for mode in "" _shift; do
+        view=${level}${mode}_$corner
+        if [[ -z "$libs" || ! -f "$out/$view.lib" ]]; then
+            echo "check_handoff: no $name or no $out/$view.lib"
+            failed+=("lib${mode}_$corner")
+            continue
+        fi
+        # The shift model must time every scan port
+        need=""
+        [[ -z "$mode" ]] || need="scan_in* scan_out*"
+        CHECK_DESIGN="$level" CHECK_LIB="$out/$view.lib" CHECK_NETLIST="$out/$level.v" CHECK_LINK_LIBS="$libs" CHECK_NEED_ARCS="$need" \
+            timeout 900 sta -no_splash -exit scripts/check_liberty_ports.tcl > "$out/check_$view.log" 2>&1
+        grep "^check_liberty_ports" "$out/check_$view.log"
+        grep -q "^check_liberty_ports: PASS" "$out/check_$view.log" || failed+=("lib${mode}_$corner")
+    done
 done
 
 # ============================================================

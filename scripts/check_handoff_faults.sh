@@ -23,7 +23,7 @@ missed=0
 
 copy_views() {
     mkdir -p "$faults/$1"
-    cp "$views"/ssim_part.{lef,v} "$views/ssim_part_slow.lib" "$faults/$1/"
+    cp "$views"/ssim_part.{lef,v} "$views"/ssim_part{,_shift}_slow.lib "$faults/$1/"
     ln -s "$root/$views/ssim_part.gds" "$faults/$1/ssim_part.gds"
 }
 
@@ -61,6 +61,35 @@ lib_check() {
     CHECK_DESIGN=ssim_part CHECK_LIB="$faults/$1/ssim_part_slow.lib" CHECK_NETLIST="$faults/$1/ssim_part.v" \
         CHECK_LINK_LIBS="$libs" sta -no_splash -exit scripts/check_liberty_ports.tcl
 }
+# The shift model, which must time every scan port, as check_handoff.sh
+# reads it
+shift_lib_check() {
+    CHECK_DESIGN=ssim_part CHECK_LIB="$faults/$1/ssim_part_shift_slow.lib" CHECK_NETLIST="$faults/$1/ssim_part.v" \
+        CHECK_LINK_LIBS="$libs" CHECK_NEED_ARCS="scan_in* scan_out*" sta -no_splash -exit scripts/check_liberty_ports.tcl
+}
+# drop_arcs LIB PIN: removes the timing groups of one pin
+drop_arcs() {
+    "$PYTHON_EXE" - "$1" "$2" <<'PY'
+import re, sys
+path, pin = sys.argv[1:]
+text = open(path).read()
+start = text.index(f'pin("{pin}") {{')
+depth, index = 0, start
+while True:
+    if text[index] == "{":
+        depth += 1
+    elif text[index] == "}":
+        depth -= 1
+        if depth == 0:
+            break
+    index += 1
+block = text[start:index]
+kept = re.sub(r"\n\s*timing\(\) \{.*", "\n    ", block, flags=re.S)
+if kept == block:
+    sys.exit(f"drop_arcs: {pin} has no timing group")
+open(path, "w").write(text[:start] + kept + text[index:])
+PY
+}
 
 # ============================================================
 # LEF against GDS and netlist
@@ -73,6 +102,13 @@ if lef_check clean > "$faults/clean/check.log" 2>&1; then
 else
     echo "check_handoff_faults: MISSED clean: the undamaged copy failed check_lef_gds"
     tail -3 "$faults/clean/check.log"
+    missed=1
+fi
+if shift_lib_check clean > "$faults/clean/check_shift.log" 2>&1; then
+    echo "check_handoff_faults: undamaged copy passed the shift model's check"
+else
+    echo "check_handoff_faults: MISSED clean: the undamaged shift model failed its check"
+    tail -3 "$faults/clean/check_shift.log"
     missed=1
 fi
 
@@ -104,6 +140,9 @@ fault lib_pin "cell_valid (input) is in the netlist" \
 fault lib_direction "is input in the netlist, output" \
     "awk '/pin\\(\"cell_valid\"\\)/{p=1} p&&/direction : input/{sub(/input/,\"output\"); p=0} {print}' ssim_part_slow.lib > edited && mv edited ssim_part_slow.lib" \
     lib_check lib_direction
+
+fault shift_lib_arc "port scan_in\[1\] has no timing arc" \
+    "drop_arcs ssim_part_shift_slow.lib 'scan_in[1]'" shift_lib_check shift_lib_arc
 
 # ============================================================
 # Withdrawn shape

@@ -66,7 +66,8 @@ dict for {name direction} $model {
 # ============================================================
 
 # Ports without any arc are listed for the integration note; they fail
-# nothing, since static test ports carry none.
+# nothing, since static test ports carry none, unless they match one of
+# the patterns in CHECK_NEED_ARCS (the shift model's scan ports).
 set ends {}
 foreach arcs [[lindex $cells 0] timing_arc_sets] {
   foreach port [list [$arcs from] [$arcs to]] {
@@ -80,6 +81,23 @@ foreach pin [get_lib_pins $library/$design/*] {
   if {[$pin is_bus] || [$pin is_pwr_gnd]} continue
   if {![dict exists $ends [get_name $pin]] && ![dict exists $ends [$pin bus_name]]} {
     lappend bare [get_name $pin]
+  }
+}
+
+set need [expr {[info exists ::env(CHECK_NEED_ARCS)] ? $::env(CHECK_NEED_ARCS) : {}}]
+foreach pattern $need {
+  set matched 0
+  foreach pin [get_lib_pins $library/$design/*] {
+    if {[$pin is_bus] || [$pin is_pwr_gnd] || ![string match $pattern [get_name $pin]]} continue
+    incr matched
+    if {[get_name $pin] in $bare} {
+      puts "check_liberty_ports: $pattern port [get_name $pin] has no timing arc"
+      incr errors
+    }
+  }
+  if {!$matched} {
+    puts "check_liberty_ports: no port matches $pattern"
+    incr errors
   }
 }
 

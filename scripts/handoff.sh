@@ -74,7 +74,7 @@ for corner in slow typ fast; do
 done
 
 # ============================================================
-# Liberty, LEF and netlists
+# Liberty of the functional mode, LEF and netlists
 # ============================================================
 
 # The model is timed without the SDC's driving cells, which
@@ -116,6 +116,31 @@ done
 for pid in "${pids[@]}"; do
     wait "$pid" || failed=1
 done
+pids=()
+
+# ============================================================
+# Liberty of the shift mode
+# ============================================================
+
+# The shift mode's SDC as written after the tree, without driving cells:
+# scan enable (and at the top test mode) held at 1, so the model gives the
+# scan paths alone at the shift clock
+if [[ -f "$work/${level}_shift.sdc" ]]; then
+    sed '/^set_driving_cell /d' "$work/${level}_shift.sdc" > "$work/timing_model_shift.sdc"
+    for corner in slow typ fast; do
+        "${orfs[@]}" run RUN_SCRIPT="$root/scripts/handoff_views.tcl" RUN_LOG_NAME_STEM="handoff_shift_$corner" \
+            CORNERS="$corner" HANDOFF_TASK=corner HANDOFF_CORNER="$corner" HANDOFF_MODE=shift \
+            HANDOFF_ODB="$root/$results/6_final.odb" HANDOFF_SPEF="$root/$out/${level}_$corner.spef" \
+            HANDOFF_SDC="$root/$work/timing_model_shift.sdc" HANDOFF_OUT="$root/$work" \
+            > "$work/session_shift_$corner.log" 2>&1 &
+        pids+=($!)
+    done
+    for pid in "${pids[@]}"; do
+        wait "$pid" || failed=1
+    done
+else
+    failed=1
+fi
 for log in "$work"/session_*.log; do
     if (( failed )) || ! grep -q . "$log" || grep -q -E "^\[ERROR|^Error" "$log"; then
         echo "handoff: $(basename "$log"):"
@@ -128,7 +153,8 @@ if (( failed )); then
     exit 1
 fi
 
-mv "$work/${level}"_{slow,typ,fast}.lib "$work/${level}_func.sdc" "$work/${level}_shift.sdc" "$out/"
+mv "$work/${level}"_{slow,typ,fast}.lib "$work/${level}"_shift_{slow,typ,fast}.lib \
+   "$work/${level}_func.sdc" "$work/${level}_shift.sdc" "$out/"
 mv "$work/$level.v" "$work/$level.pg.v" "$out/"
 
 # ============================================================
@@ -153,7 +179,9 @@ fi
     --cells "${cells[@]}" "${blocks[@]}" --report "$work/antenna.rpt"
 mv "$work/$level.lef" "$out/$level.lef"
 for corner in slow typ fast; do
-    "$PYTHON_EXE" scripts/handoff_lib.py "$out/${level}_$corner.lib" "$out/$level.lef"
+    for mode in "" _shift; do
+        "$PYTHON_EXE" scripts/handoff_lib.py "$out/${level}${mode}_$corner.lib" "$out/$level.lef"
+    done
 done
 
 # ============================================================

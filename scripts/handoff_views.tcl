@@ -1,6 +1,6 @@
 # ============================================================
 # handoff_views.tcl
-# One hand-off session: a corner's views or a mode's SDC
+# One hand-off session: a corner's views of a mode, or a mode's SDC
 # ============================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -18,16 +18,20 @@ read_spef $::env(HANDOFF_SPEF)
 # Liberty of one corner, with LEF and netlists from the slow session
 # ============================================================
 
+# The functional model keeps the plain names; the shift model, timed with
+# the shift mode's SDC (scan enable and test mode held), takes _shift
 if {$task eq "corner"} {
   set corner $::env(HANDOFF_CORNER)
+  set model_mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
+  set model ${design}[expr {$model_mode eq "func" ? "" : "_$model_mode"}]_$corner
   read_sdc $::env(HANDOFF_SDC)
   set_propagated_clock [all_clocks]
 
   # write_timing_model counts the source latency into the model
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name ${design}_$corner -scene $corner $out/${design}_$corner.lib
+  write_timing_model -library_name $model -scene $corner $out/$model.lib
 
-  if {$corner eq "slow"} {
+  if {$corner eq "slow" && $model_mode eq "func"} {
     write_abstract_lef -bloat_occupied_layers $out/${design}_orfs.lef
 
     # Instance pins on each signal pin's net, for the LEF's antenna figures

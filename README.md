@@ -128,6 +128,7 @@ committed. The release runs built them (`runs/release_1_0.rst`,
 | Layout | `LEVEL.gds` (the top's with the partitions merged) | `make handoff-part`, `make handoff-top` | the signed-off GDS |
 | Abstract | `LEVEL.lef` | same | `write_abstract_lef`; Metal1 to Metal5 blocked over the outline, TopMetal1 and TopMetal2 blocked only where the GDS has metal that is not a pin (`scripts/handoff_lef.py`); antenna gate and diffusion areas on every signal pin from the cells it reaches (`scripts/handoff_antenna.py`, release 1.1) |
 | Timing | `LEVEL_slow.lib`, `LEVEL_typ.lib`, `LEVEL_fast.lib` | same | `write_timing_model`, one corner a session, on sign-off's extraction, without driving cells; supplies as pg_pins and the outline as area (`scripts/handoff_lib.py`) |
+| Shift timing | `LEVEL_shift_slow.lib`, `LEVEL_shift_typ.lib`, `LEVEL_shift_fast.lib` | same | the same, timed with the shift mode's SDC after the tree (scan enable held at 1, at the top test mode too) |
 | Netlist | `LEVEL.v`, `LEVEL.pg.v` | same | `write_verilog`, without physical-only cells, and with supply pins and every cell |
 | Parasitics | `LEVEL_slow.spef`, `LEVEL_typ.spef`, `LEVEL_fast.spef` | same | `signoff run --only parasitics` on the same database |
 | Constraints | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | same | each mode's SDC read after the tree and written by `write_sdc` |
@@ -142,13 +143,14 @@ supply pins on TopMetal2 at the top and TopMetal1 in the partition, the
 top's signal pins on the south and west edges only, every metal shape of
 the GDS under an obstruction or a pin, and the signal pins against the
 netlist's ports, and every signal pin with antenna data unless the
-netlist leaves it unconnected); each corner's Liberty read by OpenSTA, linked with
-the netlist and compared port by port in name and direction; and every
+netlist leaves it unconnected); each corner's Liberty of both modes read
+by OpenSTA, linked with the netlist and compared port by port in name and
+direction, and in the shift models every scan port timed; and every
 view free of the withdrawn shape. `make handoff-faults` damages a copy of
-the partition's views eleven ways (outline, pin name, pin layer, a
+the partition's views twelve ways (outline, pin name, pin layer, a
 missing obstruction, supply layer, pin edge, netlist port, antenna data,
-Liberty pin, Liberty direction, withdrawn name) and fails unless each
-check fails.
+Liberty pin, Liberty direction, a scan port without arcs in the shift
+model, withdrawn name) and fails unless each check fails.
 
 What is not checked: the Liberty's timing against the layout (no
 second sign-off reads the views), the SPEF against another extractor,
@@ -203,8 +205,8 @@ packages).
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command: model tests and the antenna script's unit test, bench with coverage and mutants at both levels, the ECO configuration's lock, design and bench on the patched copy with its four-state run, update latency, four-state simulation at both levels, partition through placement, top through synthesis, withdrawn-shape check, early sign-off at both levels |
-| `make signoff` | `make layout` (both levels to GDS, the partition's views, the top's ECO of release 1.0 and the `beam_last` ECO of release 1.1), the sign-off command on `ssim_part`, `ssim_top` and `ssim_top_beam_last` (`--record`), then the own checks: scan flush, flat timing, floorplan and four-state on both top variants, and scan flush, four-state, update latency and withdrawn shape for the rest; reports each step that failed |
+| `make test` | the CI test command: every `.rst` parsed by docutils, model tests, the antenna script's unit test and the ECO fanout stop on a small database, bench with coverage and mutants at both levels, the ECO configuration's lock, design and bench on the patched copy with its four-state run, update latency, four-state simulation at both levels, partition through placement, top through synthesis, withdrawn-shape check, early sign-off at both levels |
+| `make signoff` | `make layout` (both levels to GDS, the partition's views, the top's ECO of release 1.0 and the `beam_last` ECO of release 1.1), the sign-off command on `ssim_part`, `ssim_top` and `ssim_top_beam_last` (`--record`), then the own checks: scan flush, flat timing, floorplan and four-state on both top variants, and scan flush, four-state, update latency and withdrawn shape for the rest, and the layouts' and netlists' SHA-256 against `runs/layout_hashes.txt`; reports each step that failed |
 | `make own-checks` | the own checks of `make signoff` alone; `make check-flat TOP_VARIANT=beam_last` and the other `check-*` targets run one |
 | `make part-final`, `make part-abstract` | partition to GDS, and its LEF and Liberty from the routed database, one corner a session |
 | `make top-final` | top level to GDS, with the partition's layout merged in (variant `base`) |
@@ -213,7 +215,7 @@ packages).
 | `make eco-edit`, `make eco-layout` | the `BEAM_LAST` edit of the `eco` variant into `beam_last_edit`, then sign-off's extraction of it and the repair round into `beam_last` with its GDS |
 | `make memories` | memory list from the installed kit, without the withdrawn shape |
 | `make handoff` | hand-off views of both levels from the signed-off databases, and their checks |
-| `make handoff-faults` | each hand-off check on a damaged copy of the partition's views, which must fail |
+| `make handoff-faults` | each hand-off check on a damaged copy of the partition's views (twelve cases), which must fail |
 | `scripts/release.sh` | the release run: `make layout`, the partition's sign-off, then both tops' sign-off side by side beside `make own-checks`, `make handoff`, `make handoff-faults` and `signoff run --release` on all three configurations, with logs and durations in `build/release` |
 
 Each stage reruns when the content of its inputs changes, not their
@@ -232,9 +234,6 @@ which took about 2 hours 30 minutes from a clean checkout
 Nothing is open in `signoff/pending`. What remains open or unchecked:
 
 * Release 1.0's hand-off LEFs carry no antenna data; release 1.1's do.
-* The ECO script's stop on a touched net over the fanout limit was not
-  seen to fail on a bad input; sign-off's `electrical` check covers the
-  same limit on the result.
 * The top scan pins that reach a partition pin take the partition LEF's
   antenna figure (design review E4), but in the signed-off top every scan
   pin reaches a buffer first, so that path is exercised only by
@@ -242,9 +241,10 @@ Nothing is open in `signoff/pending`. What remains open or unchecked:
 * The release 1.1 top's setup slack is +0.036 ns against release 1.0's
   +0.050 ns, and the 1.1 top must be judged again at sign-off after any
   further edit.
-* No hand-off view models the shift mode: the Liberty is timed with the
-  flow's functional SDC (scan enable free for hold, `test_mode` at 0),
-  and no SDC times a scan capture mode.
+* No SDC times a scan capture mode. The shift-mode Liberty
+  (`LEVEL_shift_*.lib`) is written by `make handoff` from this session's
+  commit on; its scan arcs differ from the functional Liberty's by at
+  most 0.11 ps.
 * The partition's hand-off Liberty is timed with sign-off's extraction,
   while the top was signed off with the partition's flow views, timed
   with the flow's extraction. Their clock tree arcs differ by +0.026 to
