@@ -242,8 +242,8 @@ Nothing is open in `signoff/pending`. What remains open or unchecked:
   +0.050 ns, and the 1.1 top must be judged again at sign-off after any
   further edit.
 * No SDC times a scan capture mode. The shift-mode Liberty
-  (`LEVEL_shift_*.lib`) is written by `make handoff` from this session's
-  commit on; its scan arcs differ from the functional Liberty's by at
+  (`LEVEL_shift_*.lib`) is written by `make handoff` from
+  commit 1c9cb77 on; its scan arcs differ from the functional Liberty's by at
   most 0.11 ps.
 * The partition's hand-off Liberty is timed with sign-off's extraction,
   while the top was signed off with the partition's flow views, timed
