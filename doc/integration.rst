@@ -234,8 +234,8 @@ after the tree, with ``scan_en`` (and at the top ``test_mode``) held at
 1; they give the scan ports' arcs for a chip-level shift analysis at the
 40 ns shift clock. At the top's slow corner ``scan_in[0]`` needs
 -0.86 ns of setup and 0.94 ns of hold, and ``scan_out[0]`` comes 5.98
-to 7.29 ns after ``clk_core`` across its load table (read from the
-working build of this commit's layouts, which equal the release run's).
+to 7.29 ns after ``clk_core`` across its load table (views of
+``runs/release_1_1_rebuild.rst``).
 
 7. Scan
 =======
@@ -446,6 +446,6 @@ The following items remain open for the chip.
 * No scan capture mode is timed. The shift models are first written in
   this release's hand-off. The scan ports' arcs in them have the same
   kinds as in the functional models, which leave ``scan_en`` free, and
-  differ from them by at most 0.11 ps at any corner (compared on the
-  working build's views); the models differ in the ports that the shift
-  mode holds.
+  differ from them by at most 0.11 ps at any corner
+  (``runs/release_1_1_rebuild.rst``); the models differ in the ports that
+  the shift mode holds.

@@ -37,3 +37,6 @@ ssim_top_beam_last_eco,ssim_top_beam_last,signoff_partial,0.036,,0.036,,,642450,
 release_1_1,ssim_part,signoff,0.012,0.00,0.028,0,0,341896,07bf68e
 release_1_1,ssim_top,signoff,0.050,0.00,0.036,0,0,642151,07bf68e
 release_1_1,ssim_top_beam_last,signoff,0.036,0.00,0.036,0,0,642448,07bf68e
+release_1_1_rebuild,ssim_part,signoff,0.012,0.00,0.028,0,0,341896,254cf32
+release_1_1_rebuild,ssim_top,signoff,0.050,0.00,0.036,0,0,642151,254cf32
+release_1_1_rebuild,ssim_top_beam_last,signoff,0.036,0.00,0.036,0,0,642448,254cf32

@@ -16,7 +16,7 @@ from the memory release: each channel uses two two-port 256x32 banks
 
 | Release | Commit | What it is | Sign-off | Record |
 |---|---|---|---|---|
-| 1.1 | 07bf68e | release 1.0 with `CONFIG.BEAM_LAST` (echo framing by beam), an ECO on the routed top | SIGNOFF PASS: `ssim_part`, `ssim_top` and `ssim_top_beam_last`, normal and `--release` | `runs/release_1_1.rst` |
+| 1.1 | 07bf68e | release 1.0 with `CONFIG.BEAM_LAST` (echo framing by beam), an ECO on the routed top | SIGNOFF PASS: `ssim_part`, `ssim_top` and `ssim_top_beam_last`, normal and `--release` | `runs/release_1_1.rst`; rebuilt at 254cf32 with the same layouts and figures, `runs/release_1_1_rebuild.rst` |
 | 1.0 | c72f7df | the full design, both levels from RTL | SIGNOFF PASS at both levels | `runs/release_1_0.rst` |
 
 Release 1.1 adds one register bit. With `CONFIG.BEAM_LAST` at 1,
@@ -223,11 +223,15 @@ dates (`flow/common/stage.sh`).
 
 CI (`.ci/run`) runs `make test` only: it built and passed on a clean
 clone of commit 07bf68e with an empty home folder in 667 s on eight
-threads. The layouts, the full sign-off of the three configurations, the
-own checks on both top variants and the hand-off views run in
-`make signoff` and `make handoff`, or together in `scripts/release.sh`,
-which took about 2 hours 30 minutes from a clean checkout
-(`runs/release_1_1.rst`).
+threads, and of 1c9cb77 in 15 minutes beside a release run
+(`runs/release_1_1_rebuild.rst`). The layouts, the full sign-off of the
+three configurations, the own checks on both top variants and the
+hand-off views run in `make signoff` and `make handoff`, or together in
+`scripts/release.sh`, which took about 2 hours 30 minutes from a clean
+checkout (`runs/release_1_1.rst`; 3 hours 15 minutes at 254cf32 with
+another build beside it). Both releases' layouts and netlists are
+recorded by SHA-256 in `runs/layout_hashes.txt`, which `make own-checks`
+compares against.
 
 ## Open items
 
