@@ -152,72 +152,6 @@ stage-abstract: stage-place
 endif
 
 # ------------------------------------------------------------
-# Release 1.1: BEAM_LAST as a functional ECO on the routed top
-# ------------------------------------------------------------
-# The patched copy of the RTL, bench and model, its synthesis as the
-# equivalence reference, and two layout stages: the edit of release
-# 1.0's eco variant into beam_last_edit, then the repair round against
-# sign-off's extraction of it into beam_last. Release 1.0's files and
-# variants are only read.
-ECO_BUILD    := $(BUILD)/eco/beam_last
-ECO_SOURCE   := $(ECO_BUILD)/src
-ECO_SYNTH    := $(ECO_BUILD)/synth
-ECO_STAMPS   := $(ECO_BUILD)/stamps
-ECO_NETLIST  := $(ECO_SYNTH)/results/ihp-sg13g2/ssim_top/base/1_2_yosys.v
-TOP_WORK     := $(BUILD)/ssim_top
-TOP_VARIANTS := $(TOP_WORK)/results/ihp-sg13g2/ssim_top
-TOP_ORFS     := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/ssim_top/final.mk WORK_HOME=$(TOP_WORK)
-SYNTH_ORFS   := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/ssim_top/config.mk WORK_HOME=$(ECO_SYNTH)
-ECO_PATCH    := eco/beam_last/beam_last.patch
-ECO_SOURCE_KEYS = $(ECO_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py))
-ECO_SYNTH_KEYS  = $(ECO_STAMPS)/source flow/ssim_top/config.mk flow/common/ihp.mk flow/common/rtl_files.py \
-                  $(wildcard flow/ssim_top/*.sdc) $(MEMORIES)/memories.mk \
-                  $(PART_FINAL)/ssim_part.lef $(foreach corner,fast typ slow,$(PART_FINAL)/ssim_part_$(corner).lib)
-
-.PHONY: eco-source eco-synth eco-edit eco-layout
-
-eco-source:
-	@$(STAGE) $(ECO_STAMPS)/source $(ECO_SOURCE)/rtl/ssim_top.sv $(ECO_SOURCE_KEYS) -- \
-	  bash -c 'rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp -r rtl tb model $(ECO_SOURCE)/ && \
-	           patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $(ECO_PATCH)'
-
-eco-synth: eco-source top-synth
-	@$(STAGE) $(ECO_STAMPS)/synth $(ECO_NETLIST) $(ECO_SYNTH_KEYS) -- \
-	  bash -c 'rm -f $(dir $(ECO_NETLIST))clock_period.txt && \
-	           $(SYNTH_ORFS) VERILOG_FILES="$$($(PYTHON) flow/common/rtl_files.py ssim_top $(ECO_SOURCE)/rtl ssim_part)" \
-	             $(dir $(ECO_NETLIST))clock_period.txt do-yosys-canonicalize do-yosys do-1_synth && \
-	           scripts/check_withdrawn.sh $(ECO_SYNTH)'
-
-# The edit itself, on release 1.0's signed-off top
-eco-edit: eco-synth top-eco
-	@$(STAGE) $(ECO_STAMPS)/edit $(TOP_VARIANTS)/beam_last_edit/6_final.odb \
-	  $(TOP_WORK)/stamps/eco eco/beam_last/eco.tcl eco/beam_last/fanout.tcl -- \
-	  bash -c '$(TOP_ORFS) run FLOW_VARIANT=beam_last_edit ECO_FROM=eco \
-	             RUN_SCRIPT=$(ROOT)/eco/beam_last/eco.tcl RUN_LOG_NAME_STEM=6_0_beam_last && \
-	           $(TOP_ORFS) FLOW_VARIANT=beam_last_edit do-6_report && \
-	           cp $(TOP_VARIANTS)/beam_last_edit/6_1_fill.sdc $(TOP_VARIANTS)/beam_last_edit/6_final.sdc'
-
-# Repair against sign-off's extraction of the edit, by release 1.0's ECO
-# script, into the variant that sign-off reads. The extraction follows
-# the locked corners, so the limits file keys it rather than the whole
-# configuration.
-eco-layout: eco-edit
-	@$(STAGE) $(ECO_STAMPS)/layout $(TOP_VARIANTS)/beam_last/6_final.gds \
-	  $(ECO_STAMPS)/edit flow/ssim_top/eco.tcl signoff/ssim_top.limits.toml -- \
-	  bash -c 'signoff run signoff/ssim_top_beam_last.toml --only parasitics -D variant=beam_last_edit -j 3 \
-	             --out build/so/ssim_top_beam_last_extract > $(ECO_BUILD)/extract.log 2>&1 || \
-	             { tail -5 $(ECO_BUILD)/extract.log; exit 1; } && \
-	           $(TOP_ORFS) run FLOW_VARIANT=beam_last ECO_FROM=beam_last_edit \
-	             ECO_PARASITICS=$(BUILD)/so/ssim_top_beam_last_extract/parasitics \
-	             RUN_SCRIPT=$(ROOT)/flow/ssim_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
-	           $(TOP_ORFS) FLOW_VARIANT=beam_last do-6_report && \
-	           cp $(TOP_VARIANTS)/beam_last/6_1_fill.sdc $(TOP_VARIANTS)/beam_last/6_final.sdc && \
-	           $(TOP_ORFS) FLOW_VARIANT=beam_last do-gds && \
-	           $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/ssim_top/config.mk WORK_HOME=$(TOP_WORK) \
-	             FLOW_VARIANT=beam_last run RUN_SCRIPT=$(ROOT)/flow/common/final_report.tcl RUN_LOG_NAME_STEM=6_final_report && \
-	           scripts/check_withdrawn.sh $(TOP_WORK)'
-
-# ------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------
 # Both levels to GDS from the committed files, the partition's views from
@@ -226,15 +160,14 @@ eco-layout: eco-edit
 SIGNOFF_CORES ?= 8
 PART_FINAL    := $(BUILD)/ssim_part/results/ihp-sg13g2/ssim_part/base
 
-# The own checks that read the top's layout take its variant: eco
-# (release 1.0) or beam_last (release 1.1)
+# The own checks that read the top's layout take its variant, the ECO
+# stage's output by default
 TOP_VARIANT   ?= eco
 TOP_FINAL     := $(BUILD)/ssim_top/results/ihp-sg13g2/ssim_top/$(TOP_VARIANT)
 TOP_RUN       := ssim_top$(if $(filter-out eco,$(TOP_VARIANT)),_$(TOP_VARIANT))
-TOP_RTL       := $(if $(filter-out eco,$(TOP_VARIANT)),$(ECO_SOURCE)/rtl,rtl)
 TOP_CHECKS    := check-scan-top check-flat check-floorplan-top check-four-state-top
-SIGNOFF_RUNS  := signoff-part signoff-top signoff-top-beam-last
-OWN_CHECKS    := check-scan-part $(TOP_CHECKS) $(addsuffix -beam-last,$(TOP_CHECKS)) \
+SIGNOFF_RUNS  := signoff-part signoff-top
+OWN_CHECKS    := check-scan-part $(TOP_CHECKS) \
                  check-four-state-part check-latency check-withdrawn check-layout-hashes
 SIGNOFF_STEPS := $(SIGNOFF_RUNS) $(OWN_CHECKS)
 
@@ -254,7 +187,6 @@ layout:
 	@$(MAKE) part-final
 	@$(MAKE) part-abstract
 	@$(MAKE) top-eco
-	@$(MAKE) eco-layout
 
 signoff: layout
 	$(call run_steps,$(SIGNOFF_STEPS))
@@ -269,9 +201,6 @@ signoff-part:
 
 signoff-top:
 	signoff run signoff/ssim_top.toml -j $(SIGNOFF_CORES) --record --out build/so/top
-
-signoff-top-beam-last: eco-synth
-	signoff run signoff/ssim_top_beam_last.toml -j $(SIGNOFF_CORES) --record --out build/so/top_beam_last
 
 check-scan-part:
 	SCAN_RUN=ssim_part scripts/scan_flush.sh ssim_part 2 $(PART_FINAL)/6_final.v
@@ -288,15 +217,11 @@ check-floorplan-top:
 	  > build/floorplan/$(TOP_RUN).log 2>&1 || { grep -E "^FAIL|Error" build/floorplan/$(TOP_RUN).log; exit 1; }
 	@grep -E "check_floorplan_top" build/floorplan/$(TOP_RUN).log
 
-check-four-state-top: $(if $(filter-out eco,$(TOP_VARIANT)),eco-source)
-	scripts/four_state.sh ssim_top $(TOP_RTL)
+check-four-state-top:
+	scripts/four_state.sh ssim_top
 
 check-four-state-part:
 	scripts/four_state.sh ssim_part
-
-# An explicit rule, since make applies no pattern rule to a phony target
-$(addsuffix -beam-last,$(TOP_CHECKS)):
-	@$(MAKE) $(@:-beam-last=) TOP_VARIANT=beam_last
 
 check-latency:
 	scripts/check_latency.sh
@@ -304,11 +229,24 @@ check-latency:
 check-withdrawn:
 	scripts/check_withdrawn.sh build
 
-# The layouts and netlists of both releases against the hashes recorded
-# from the release build (runs/layout_hashes.txt, written by
-# scripts/layout_hashes.sh write)
+# The partition's layout is release 1.0's: its files against the hashes
+# recorded from the release build (runs/layout_hashes.txt). The top's
+# are compared only by the rebuild of a release.
 check-layout-hashes:
-	scripts/layout_hashes.sh check runs/layout_hashes.txt
+	scripts/layout_hashes.sh check runs/layout_hashes.txt ssim_part/
+
+# ------------------------------------------------------------
+# Releases 1.0 and 1.1
+# ------------------------------------------------------------
+# Rebuilds RELEASE from its release commit in a work tree and build
+# folder of its own, and compares its layouts and netlists with
+# runs/layout_hashes.txt
+RELEASE ?= 1.1
+
+.PHONY: rebuild-release
+
+rebuild-release:
+	scripts/rebuild_release.sh $(RELEASE)
 
 # ------------------------------------------------------------
 # Hand-off views
@@ -328,7 +266,7 @@ HANDOFF_KEYS   = $(HANDOFF_TOOLS) signoff/$(1).toml flow/$(2)/$(2)_func.sdc flow
 
 handoff: layout
 	@$(MAKE) handoff-part
-	@$(MAKE) handoff-top TOP_VARIANT=beam_last
+	@$(MAKE) handoff-top
 
 handoff-part:
 	@$(STAGE) $(HANDOFF)/stamps/ssim_part $(HANDOFF)/ssim_part/ssim_part.lef \

@@ -12,6 +12,9 @@ module ssim_echo_collector (
   input  logic        readout_start,
   output logic        burst_done,
 
+  // Register file
+  input  logic        beam_last,
+
   // Partition 0
   input  logic [3:0]  part0_beams_done,
   output logic        part0_rd_req_q,
@@ -464,6 +467,7 @@ module ssim_echo_collector (
 
   logic        output_clock;
   logic [10:0] output_count;
+  logic        burst_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -471,7 +475,7 @@ module ssim_echo_collector (
       burst_done <= 1'b0;
     end else begin
       echo_valid <= !output_free || !fifo_empty || return_valid;
-      burst_done <= transfer && echo_last;
+      burst_done <= transfer && burst_end;
     end
   end
 
@@ -484,15 +488,19 @@ module ssim_echo_collector (
   );
 
   // Words are counted as they enter the register; the count wraps at the
-  // end of every burst since a burst always sends 2,048 words.
+  // end of every burst since a burst always sends 2,048 words. With
+  // beam_last set, echo_last also marks the last sample of each beam, so
+  // the end of the burst has a register of its own.
   always_ff @(posedge output_clock or negedge rst_n) begin
     if (!rst_n) begin
       echo_data <= '0;
       echo_last <= 1'b0;
+      burst_end <= 1'b0;
       output_count <= '0;
     end else begin
       echo_data <= fifo_empty ? return_data : fifo_data[read_pointer];
-      echo_last <= (output_count == 11'd2047);
+      echo_last <= (output_count == 11'd2047) || (beam_last && (output_count[5:0] == 6'd63));
+      burst_end <= (output_count == 11'd2047);
       output_count <= output_count + 11'd1;
     end
   end

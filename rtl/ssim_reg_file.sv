@@ -28,6 +28,7 @@ module ssim_reg_file (
   input  logic [3:0]  xf_saturated,
 
   // Active settings
+  output logic        beam_last,
   output logic [2:0]  group,
   output logic [3:0]  scale,
   output logic [31:0] delay_base,
@@ -71,13 +72,13 @@ module ssim_reg_file (
   localparam logic [7:0] ADDRESS_PHASE1_COL    = 8'h29;
   localparam logic [7:0] ADDRESS_PHASE1_HEIGHT = 8'h2A;
 
-  localparam int SETTINGS_WIDTH = 7 + 32 + 4 * 16 + 32 + 2 * 16 + 6 * 16;
+  localparam int SETTINGS_WIDTH = 8 + 32 + 4 * 16 + 32 + 2 * 16 + 6 * 16;
 
   // ============================================================
   // Written settings
   // ============================================================
 
-  logic [6:0]  written_config;
+  logic [7:0]  written_config;
   logic [31:0] written_delay_base;
   logic [15:0] written_delay_col;
   logic [15:0] written_delay_col2;
@@ -93,12 +94,12 @@ module ssim_reg_file (
   logic [15:0] written_phase1_col;
   logic [15:0] written_phase1_height;
 
-  ssim_setting_register #(.WIDTH(7)) u_config (
+  ssim_setting_register #(.WIDTH(8)) u_config (
     .clk          (clk),
     .rst_n        (rst_n),
     .test_enable  (test_enable),
     .write_enable (write_strobe && (address == ADDRESS_CONFIG)),
-    .write_data   ({write_data[7:4], write_data[2:0]}),
+    .write_data   ({write_data[8:4], write_data[2:0]}),
     .value        (written_config)
   );
 
@@ -265,7 +266,8 @@ module ssim_reg_file (
     end
   end
 
-  assign {scale,
+  assign {beam_last,
+          scale,
           group,
           delay_base,
           delay_col,
@@ -373,7 +375,7 @@ module ssim_reg_file (
     case (address)
       ADDRESS_STATUS:        read_data = {26'd0, outstanding, 1'b0, phase};
       ADDRESS_ERRORS:        read_data = {29'd0, errors};
-      ADDRESS_CONFIG:        read_data = {24'd0, written_config[6:3], 1'b0, written_config[2:0]};
+      ADDRESS_CONFIG:        read_data = {23'd0, written_config[7:3], 1'b0, written_config[2:0]};
       ADDRESS_BURST_COUNT:   read_data = burst_count;
       ADDRESS_CONTENTION:    read_data = contention_count;
       ADDRESS_DELAY_BASE:    read_data = written_delay_base;

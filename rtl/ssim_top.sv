@@ -143,6 +143,7 @@ module ssim_top (
   logic [31:0] beam_base;
   logic [15:0] beam_row;
   logic [15:0] beam_col;
+  logic        beam_last;
   logic [15:0] phase0_base;
   logic [15:0] phase0_col;
   logic [15:0] phase0_height;
@@ -167,6 +168,7 @@ module ssim_top (
     .tile_last_error (tile_last_error),
     .contention      (contention),
     .xf_saturated    (xf_saturated),
+    .beam_last       (beam_last),
     .group           (group),
     .scale           (scale),
     .delay_base      (delay_base),
@@ -421,6 +423,7 @@ module ssim_top (
     .test_enable       (scan_en),
     .readout_start     (readout_start),
     .burst_done        (burst_done),
+    .beam_last         (beam_last),
     .part0_beams_done  (part0_beams_done),
     .part0_rd_req_q    (part0_rd_req),
     .part0_rd_beam_q   (part0_rd_beam),

@@ -15,7 +15,7 @@ usage() {
   cat <<EOF
 usage: scripts/flat_timing.sh [options]
   --level top|part         top: ssim_top with u_part0..u_part3 (default); part: ssim_part alone
-  --variant eco|beam_last  the top's layout: release 1.0 (eco, default) or release 1.1 (beam_last)
+  --variant VARIANT        the top's layout variant (default eco, the ECO stage's output)
   --modes "func shift"     modes to time
   --corners "slow fast"    corners to time; typ may be added
   --top-netlist FILE       default: the variant's 6_final.v
@@ -27,7 +27,7 @@ usage: scripts/flat_timing.sh [options]
   --liberty flow|kit       standard-cell Liberty of the flow and sign-off (default) or of the kit's libs.ref
   --late-derate X          replace the SDC's late derate, as a what-if margin
   --jobs N                 sessions at once (default 3)
-  --name NAME              output folder build/flat/NAME (default: the level, with _beam_last for that variant)
+  --name NAME              output folder build/flat/NAME (default: the level)
 EOF
 }
 
@@ -80,11 +80,10 @@ fi
 [ -n "${modes// }" ] && [ -n "${corners// }" ] || error "no mode or corner to time"
 [[ $jobs =~ ^[1-9][0-9]*$ ]] || error "--jobs takes a positive number"
 
-# Each top variant has its own sign-off configuration
+# Sign-off's extraction of the top
 case $variant in
-  eco)       top_config=ssim_top; suffix="" ;;
-  beam_last) top_config=ssim_top_beam_last; suffix=_beam_last ;;
-  *)         error "--variant is eco or beam_last" ;;
+  eco) top_config=ssim_top; suffix="" ;;
+  *)   error "--variant is eco" ;;
 esac
 top_netlist=${top_netlist:-$top_variants/$variant/6_final.v}
 top_parasitics=${top_parasitics:-$extract/$top_config/parasitics}

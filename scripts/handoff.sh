@@ -23,8 +23,7 @@ case "$level" in
     ssim_top)
         variant="${2:-eco}"
         case "$variant" in
-            eco)       config=(signoff/ssim_top.toml -D variant=eco) ;;
-            beam_last) config=(signoff/ssim_top_beam_last.toml -D variant=beam_last) ;;
+            eco) config=(signoff/ssim_top.toml -D variant=eco) ;;
             *) echo "handoff: no sign-off configuration for ssim_top variant $variant" >&2; exit 2 ;;
         esac
         name=ssim_top

@@ -4,12 +4,14 @@
 # SHA-256 of the layouts and netlists that the releases rest on
 # ============================================================
 
-# Usage: layout_hashes.sh write FILE   records the build's hashes in FILE
-#        layout_hashes.sh check FILE   compares the build against FILE
+# Usage: layout_hashes.sh write FILE           records the build's hashes in FILE
+#        layout_hashes.sh check FILE [PREFIX]  compares the build against FILE
 # The list covers both synthesized netlists, the partition's flow LEF,
 # and the final DEF and netlist of the partition, of release 1.0's two
 # top variants, of the beam_last edit and of release 1.1's top. Every
-# file must exist: a missing one fails either command.
+# file must exist: a missing one fails either command. A release build
+# (scripts/rebuild_release.sh) holds them all; main builds only the
+# partition of release 1.0, so it checks the files under ssim_part/.
 
 set -uo pipefail
 
@@ -18,6 +20,7 @@ cd "$root"
 
 action="${1:-}"
 file="${2:-}"
+prefix="${3:-}"
 if [[ "$action" != write && "$action" != check || -z "$file" ]]; then
     echo "usage: layout_hashes.sh write|check FILE" >&2
     exit 2
@@ -25,7 +28,7 @@ fi
 
 part=build/ssim_part/results/ihp-sg13g2/ssim_part
 top=build/ssim_top/results/ihp-sg13g2/ssim_top
-files=(
+all_files=(
     "$part/base/1_2_yosys.v"
     "$part/base/ssim_part.lef"
     "$part/base/6_final.def" "$part/base/6_final.v"
@@ -36,6 +39,16 @@ files=(
     "$top/beam_last_edit/6_final.v"
     "$top/beam_last/6_final.def" "$top/beam_last/6_final.v"
 )
+files=()
+for path in "${all_files[@]}"; do
+    if [[ "${path#build/}" == "$prefix"* ]]; then
+        files+=("$path")
+    fi
+done
+if [[ "$action" == write && -n "$prefix" ]]; then
+    echo "layout_hashes: write records every file, without a prefix" >&2
+    exit 2
+fi
 
 current=$(mktemp)
 trap 'rm -f "$current"' EXIT
@@ -66,10 +79,17 @@ if [[ ! -f "$file" ]]; then
     echo "layout_hashes: no $file" >&2
     exit 1
 fi
-if diff <(grep -v '^#' "$file") "$current" > /dev/null; then
+recorded=$(mktemp)
+trap 'rm -f "$current" "$recorded"' EXIT
+grep -v '^#' "$file" | awk -v prefix="$prefix" 'index($2, prefix) == 1' > "$recorded"
+if [[ $(wc -l < "$recorded") -ne ${#files[@]} ]]; then
+    echo "layout_hashes: FAIL, $file holds $(wc -l < "$recorded") files under '$prefix', the list ${#files[@]}"
+    exit 1
+fi
+if diff "$recorded" "$current" > /dev/null; then
     echo "layout_hashes: PASS, ${#files[@]} files as recorded in $file"
     exit 0
 fi
 echo "layout_hashes: FAIL, files that differ from $file:"
-diff <(grep -v '^#' "$file") "$current" | sed -n 's/^> [0-9a-f]*  /  /p'
+diff "$recorded" "$current" | sed -n 's/^> [0-9a-f]*  /  /p'
 exit 1

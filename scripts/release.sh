@@ -31,10 +31,10 @@ failed=""
 step layout make layout || failed="$failed layout"
 
 # The top's sign-off reads the partition's, so the partition goes first.
-# Then both tops side by side, four threads each, beside the own checks,
-# which share build folders and run one after another.
+# Then the top beside the own checks, which share build folders and run
+# one after another.
 step signoff-part make signoff-part || failed="$failed signoff-part"
-step signoff-tops make -j2 -k signoff-top signoff-top-beam-last SIGNOFF_CORES=4 &
+step signoff-tops make signoff-top &
 runs=$!
 step own-checks make own-checks || failed="$failed own-checks"
 wait $runs || failed="$failed signoff-tops"
@@ -44,7 +44,7 @@ step handoff-faults make handoff-faults || failed="$failed handoff-faults"
 
 # The release bars of each configuration side by side
 pids=()
-for config in ssim_part ssim_top ssim_top_beam_last; do
+for config in ssim_part ssim_top; do
     step "release-$config" signoff run "signoff/$config.toml" --release -j 4 --out "build/so/release_$config" &
     pids+=($!)
 done
@@ -52,7 +52,7 @@ for pid in "${pids[@]}"; do
     wait "$pid" || failed="$failed release"
 done
 
-for name in signoff-part signoff-tops release-ssim_part release-ssim_top release-ssim_top_beam_last; do
+for name in signoff-part signoff-tops release-ssim_part release-ssim_top; do
     grep -E "^SIGNOFF " "$log/$name.log" | sed "s/^/release: $name: /" | tee -a "$summary"
 done
 if [[ -n "$failed" ]]; then

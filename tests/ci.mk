@@ -8,9 +8,9 @@ SIGNOFF_CORES ?= 8
 PART_BASE     := build/ssim_part/results/ihp-sg13g2/ssim_part/base
 TOP_BASE      := build/ssim_top/results/ihp-sg13g2/ssim_top/base
 
-.PHONY: test test-docs test-model test-function test-eco test-latency test-four-state test-flow test-early
+.PHONY: test test-docs test-model test-function test-latency test-four-state test-flow test-early
 
-test: test-docs test-model test-function test-eco test-latency test-four-state test-flow test-early
+test: test-docs test-model test-function test-latency test-four-state test-flow test-early
 	@echo "make test: every step passed"
 
 # ------------------------------------------------------------
@@ -20,10 +20,10 @@ test-docs:
 	$(PYTEST_PYTHON) scripts/check_docs.py $(sort $(wildcard doc/*.rst runs/*.rst))
 
 # ------------------------------------------------------------
-# Reference model, hand-off antenna figures, ECO fanout stop
+# Reference model and hand-off antenna figures
 # ------------------------------------------------------------
 test-model:
-	$(PYTEST_PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_handoff_antenna.py tests/test_eco_fanout.py
+	$(PYTEST_PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_handoff_antenna.py
 
 # ------------------------------------------------------------
 # Bench, coverage and mutants at both levels
@@ -31,14 +31,6 @@ test-model:
 test-function:
 	signoff run signoff/ssim_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/so/ci_top_function
 	signoff run signoff/ssim_part.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/so/ci_part_function
-
-# ------------------------------------------------------------
-# Release 1.1: bench of the patched copy under the ECO's configuration
-# ------------------------------------------------------------
-test-eco:
-	$(MAKE) eco-source
-	signoff run signoff/ssim_top_beam_last.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/so/ci_top_beam_last
-	scripts/four_state.sh ssim_top build/eco/beam_last/src/rtl
 
 # ------------------------------------------------------------
 # Update latency of the partition

@@ -19,6 +19,19 @@ from the memory release: each channel uses two two-port 256x32 banks
 | 1.1 | 07bf68e | release 1.0 with `CONFIG.BEAM_LAST` (echo framing by beam), an ECO on the routed top | SIGNOFF PASS: `ssim_part`, `ssim_top` and `ssim_top_beam_last`, normal and `--release` | `runs/release_1_1.rst`; rebuilt at 254cf32 with the same layouts and figures, `runs/release_1_1_rebuild.rst` |
 | 1.0 | c72f7df | the full design, both levels from RTL | SIGNOFF PASS at both levels | `runs/release_1_0.rst` |
 
+Main is on its way to release 2.0: release 1.1's function with lean
+geometry lanes, re-implemented from synthesis in release 1.1's footprint,
+with spare cells for metal-only changes. Main's sources hold release
+1.1's function (its patch is folded into `rtl/` and `tb/`, and the bench
+code under `tb/` is locked as release 1.1's). Release 2.0 is not yet laid
+out or signed off; until it is, the top that `make signoff` builds on main
+is not a release, and the figures below are those of releases 1.0 and 1.1
+at their own commits. Each earlier release is rebuilt from its release
+commit, in a work tree and build folder of its own, by
+`scripts/rebuild_release.sh 1.0` or `1.1` (`make rebuild-release
+RELEASE=1.1`), which compares its layouts and netlists with
+`runs/layout_hashes.txt`.
+
 Release 1.1 adds one register bit. With `CONFIG.BEAM_LAST` at 1,
 `echo_last` marks the last sample of every beam (32 times a burst)
 rather than only word 2,047; the end of a burst is word 2,047 in both
@@ -26,9 +39,9 @@ settings (`doc/interface.rst` 4.3 to 5.5). It was made as an ECO on
 release 1.0's signed-off top (`eco/beam_last/`): the patch to the RTL
 and bench is applied to a copy that make synthesizes as the equivalence
 reference, and a script adds 11 cells to the routed database without
-moving any existing cell (`runs/ssim_top_beam_last_eco.rst`). The RTL
-of release 1.0 stays frozen at commit b5115a6, and its layouts are
-still rebuilt by make. The partition is the same in both releases.
+moving any existing cell (`runs/ssim_top_beam_last_eco.rst`). The ECO's
+files (`eco/beam_last/`) and configuration (`signoff/ssim_top_beam_last.toml`)
+stand at the release commit. The partition is the same in all releases.
 
 **Release 1.0 is commit c72f7df, and both levels are signed off.** One
 run from a clean checkout (`scripts/release.sh`: `make signoff`,
@@ -115,13 +128,12 @@ locked limits as `ssim_top`, and its own goals on the ECO's size.
 
 ## Hand-off views
 
-`make handoff` writes, for each level from its signed-off database
-(`ssim_part` base, `ssim_top` beam_last for release 1.1), the views below
-into `build/handoff/ssim_part/` and `build/handoff/ssim_top_beam_last/`;
-`make handoff-top TOP_VARIANT=eco` writes release 1.0's top into
-`build/handoff/ssim_top/`. They are build products and are not
-committed. The release runs built them (`runs/release_1_0.rst`,
-`runs/release_1_1.rst`).
+`make handoff` writes, for each level from its database (`ssim_part`
+base, `ssim_top` eco), the views below into `build/handoff/ssim_part/`
+and `build/handoff/ssim_top/`. They are build products and are not
+committed. The release runs built them at the release commits
+(`runs/release_1_0.rst`, `runs/release_1_1.rst`, where release 1.1's top
+went to `build/handoff/ssim_top_beam_last/`).
 
 | View | Files | Make target | How it is made |
 |---|---|---|---|
@@ -205,18 +217,17 @@ packages).
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command: every `.rst` parsed by docutils, model tests, the antenna script's unit test and the ECO fanout stop on a small database, bench with coverage and mutants at both levels, the ECO configuration's lock, design and bench on the patched copy with its four-state run, update latency, four-state simulation at both levels, partition through placement, top through synthesis, withdrawn-shape check, early sign-off at both levels |
-| `make signoff` | `make layout` (both levels to GDS, the partition's views, the top's ECO of release 1.0 and the `beam_last` ECO of release 1.1), the sign-off command on `ssim_part`, `ssim_top` and `ssim_top_beam_last` (`--record`), then the own checks: scan flush, flat timing, floorplan and four-state on both top variants, and scan flush, four-state, update latency and withdrawn shape for the rest, and the layouts' and netlists' SHA-256 against `runs/layout_hashes.txt`; reports each step that failed |
-| `make own-checks` | the own checks of `make signoff` alone; `make check-flat TOP_VARIANT=beam_last` and the other `check-*` targets run one |
+| `make test` | the CI test command: every `.rst` parsed by docutils, model tests and the antenna script's unit test, bench with coverage and mutants at both levels, update latency, four-state simulation at both levels, partition through placement, top through synthesis, withdrawn-shape check, early sign-off at both levels |
+| `make signoff` | `make layout` (both levels to GDS, the partition's views, the top's ECO stage), the sign-off command on `ssim_part` and `ssim_top` (`--record`), then the own checks: scan flush, flat timing, floorplan and four-state of the top, scan flush, four-state, update latency and withdrawn shape for the rest, and the partition's layout and netlists' SHA-256 against release 1.0's in `runs/layout_hashes.txt`; reports each step that failed |
+| `make own-checks` | the own checks of `make signoff` alone; the `check-*` targets run one |
+| `make rebuild-release RELEASE=1.1` | `scripts/rebuild_release.sh`: release 1.0 or 1.1 from its release commit in `build/rebuild/RELEASE/tree` with its own build folder, `make layout` there, and its layouts and netlists against `runs/layout_hashes.txt` (9 files for 1.0, 13 for 1.1) |
 | `make part-final`, `make part-abstract` | partition to GDS, and its LEF and Liberty from the routed database, one corner a session |
 | `make top-final` | top level to GDS, with the partition's layout merged in (variant `base`) |
-| `make top-eco` | ECO on the routed top against sign-off's extraction of it, then GDS again (variant `eco`, release 1.0) |
-| `make eco-source`, `make eco-synth` | release 1.1's patch applied to a copy of `rtl/`, `tb/` and `model/` in `build/eco/beam_last/src`, and that copy synthesized as the equivalence reference |
-| `make eco-edit`, `make eco-layout` | the `BEAM_LAST` edit of the `eco` variant into `beam_last_edit`, then sign-off's extraction of it and the repair round into `beam_last` with its GDS |
+| `make top-eco` | ECO on the routed top against sign-off's extraction of it, then GDS again (variant `eco`) |
 | `make memories` | memory list from the installed kit, without the withdrawn shape |
 | `make handoff` | hand-off views of both levels from the signed-off databases, and their checks |
 | `make handoff-faults` | each hand-off check on a damaged copy of the partition's views (twelve cases), which must fail |
-| `scripts/release.sh` | the release run: `make layout`, the partition's sign-off, then both tops' sign-off side by side beside `make own-checks`, `make handoff`, `make handoff-faults` and `signoff run --release` on all three configurations, with logs and durations in `build/release` |
+| `scripts/release.sh` | the release run: `make layout`, the partition's sign-off, then the top's beside `make own-checks`, `make handoff`, `make handoff-faults` and `signoff run --release` on both configurations, with logs and durations in `build/release` |
 
 Each stage reruns when the content of its inputs changes, not their
 dates (`flow/common/stage.sh`).
@@ -230,12 +241,19 @@ hand-off views run in `make signoff` and `make handoff`, or together in
 `scripts/release.sh`, which took about 2 hours 30 minutes from a clean
 checkout (`runs/release_1_1.rst`; 3 hours 15 minutes at 254cf32 with
 another build beside it). Both releases' layouts and netlists are
-recorded by SHA-256 in `runs/layout_hashes.txt`, which `make own-checks`
-compares against.
+recorded by SHA-256 in `runs/layout_hashes.txt`; the rebuild command
+compares a release against it, and `make own-checks` compares main's
+partition (release 1.0's).
 
 ## Open items
 
-Nothing is open in `signoff/pending`. What remains open or unchecked:
+Nothing is open in `signoff/pending`. The bench code under `tb/` is
+locked as release 1.1's, so open items are kept in `signoff/pending`
+only. What remains open or unchecked:
+
+* Release 2.0 (lean lanes, spare cells, the top laid out again in
+  release 1.1's footprint) is not yet built; main's top has release
+  1.1's function from synthesis and has not been laid out or signed off.
 
 * Release 1.0's hand-off LEFs carry no antenna data; release 1.1's do.
 * The top scan pins that reach a partition pin take the partition LEF's
