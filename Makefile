@@ -164,8 +164,10 @@ PART_FINAL    := $(BUILD)/ssim_part/results/ihp-sg13g2/ssim_part/base
 # stage's output by default
 TOP_VARIANT   ?= eco
 TOP_FINAL     := $(BUILD)/ssim_top/results/ihp-sg13g2/ssim_top/$(TOP_VARIANT)
+TOP_WORK_BASE := $(BUILD)/ssim_top/results/ihp-sg13g2/ssim_top/base
 TOP_RUN       := ssim_top$(if $(filter-out eco,$(TOP_VARIANT)),_$(TOP_VARIANT))
-TOP_CHECKS    := check-scan-top check-flat check-floorplan-top check-four-state-top
+TOP_CHECKS    := check-scan-top check-flat check-floorplan-top check-four-state-top \
+                 check-spares check-spares-thinned
 SIGNOFF_RUNS  := signoff-part signoff-top
 OWN_CHECKS    := check-scan-part $(TOP_CHECKS) \
                  check-four-state-part check-latency check-withdrawn check-layout-hashes
@@ -216,6 +218,27 @@ check-floorplan-top:
 	CHECK_DB=$(TOP_FINAL)/6_final.odb openroad -no_init -exit scripts/check_floorplan_top.tcl \
 	  > build/floorplan/$(TOP_RUN).log 2>&1 || { grep -E "^FAIL|Error" build/floorplan/$(TOP_RUN).log; exit 1; }
 	@grep -E "check_floorplan_top" build/floorplan/$(TOP_RUN).log
+
+# Spares complete, FIXED, unchanged since global placement and within
+# 200 um of every standard cell; and the check failing on a copy without
+# the middle spine clusters
+check-spares:
+	@mkdir -p build/spares
+	CHECK_DB=$(TOP_FINAL)/6_final.odb CHECK_REFERENCE=$(TOP_WORK_BASE)/3_3_place_gp.odb \
+	  openroad -no_init -exit scripts/check_spares.tcl > build/spares/$(TOP_RUN).log 2>&1 || \
+	  { grep -E "^(PASS|FAIL)" build/spares/$(TOP_RUN).log; exit 1; }
+	@grep -E "^(PASS|FAIL)|^check_spares" build/spares/$(TOP_RUN).log
+
+check-spares-thinned:
+	@mkdir -p build/spares
+	CHECK_DB=$(TOP_FINAL)/6_final.odb THIN_DB=build/spares/thinned.odb \
+	  openroad -no_init -exit scripts/thin_spares.tcl > build/spares/thin.log 2>&1 || { tail -3 build/spares/thin.log; exit 1; }
+	@if CHECK_DB=build/spares/thinned.odb openroad -no_init -exit scripts/check_spares.tcl \
+	     > build/spares/thinned.log 2>&1; then \
+	   echo "check-spares-thinned: the check passed on a copy without five spine clusters"; exit 1; \
+	 fi
+	@grep -E "^FAIL" build/spares/thinned.log
+	@echo "check-spares-thinned: the check failed on the thinned copy, as it must"
 
 check-four-state-top:
 	scripts/four_state.sh ssim_top

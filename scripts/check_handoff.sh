@@ -27,6 +27,12 @@ failed=()
 "$PYTHON_EXE" scripts/check_lef_gds.py "$out/$level.lef" "$out/$level.gds" --netlist "$out/$level.v" "${lef_args[@]}" \
     || failed+=(lef)
 
+# The top keeps release 1.1's outline, pin names, layers and shapes
+if [[ "$level" == ssim_top ]]; then
+    "$PYTHON_EXE" scripts/lef_footprint.py compare "$out/$level.lef" signoff/ssim_top_1_1_footprint.lef.txt \
+        || failed+=(footprint)
+fi
+
 # ============================================================
 # Liberty against the netlist, one corner at a time
 # ============================================================

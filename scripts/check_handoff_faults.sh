@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================
 # check_handoff_faults.sh
-# Hand-off checks on damaged copies of the partition's views
+# Hand-off checks on damaged copies of the views
 # ============================================================
 
 set -uo pipefail
@@ -130,6 +130,19 @@ fault netlist_port "netlist port cell_valid" \
 fault lef_antenna "pin cell_valid has no antenna data" \
     "awk '/^  PIN cell_valid\$/{p=1} p&&/ANTENNA/{next} /^  END cell_valid\$/{p=0} {print}' ssim_part.lef > edited && ! cmp -s edited ssim_part.lef && mv edited ssim_part.lef" \
     lef_check lef_antenna
+
+# The top's footprint against release 1.1's: clk_core's pin moved 10 um
+footprint_check() {
+    "$PYTHON_EXE" scripts/lef_footprint.py compare "$faults/$1/ssim_top.lef" signoff/ssim_top_1_1_footprint.lef.txt
+}
+if [[ -f build/handoff/ssim_top/ssim_top.lef ]]; then
+    fault lef_footprint "recorded, not in" \
+        "awk '/^  PIN clk_core\$/{p=1} p&&/^ *RECT /{\$3=\$3+10; \$5=\$5+10; p=0} {print}' $root/build/handoff/ssim_top/ssim_top.lef > ssim_top.lef" \
+        footprint_check lef_footprint
+else
+    echo "check_handoff_faults: MISSED lef_footprint: no build/handoff/ssim_top/ssim_top.lef, run make handoff first"
+    missed=1
+fi
 
 # ============================================================
 # Liberty against the netlist

@@ -106,3 +106,26 @@ scheme = "qualified"
 from   = ["u_reg_bridge_core.core_read_data"]
 to     = ["u_reg_bridge_reg.reg_rdata"]
 reason = "written only in ACCESS and sampled by the clk_reg half after the synchronized acknowledge"
+
+# ============================================================
+# Release 2.0: release 1.1's footprint, lean lanes
+# ============================================================
+
+# The top is placed and routed again from synthesis. The extract holds
+# release 1.1's die area, rows, pins and the eight macros, written by
+# scripts/frozen_extract.py from its routed DEF.
+[frozen]
+start  = "signoff/ssim_top_1_1_footprint.def"
+keep   = ["placement", "pins", "pin_order", "outline"]
+reason = "release 2.0 keeps release 1.1's outline, pins, pin order and the places of the partitions and tile-store SRAMs"
+
+# Synthesized cells of the top without the partitions (release 1.1:
+# 30,228; the specification's estimate is 13,000)
+[[goal]]
+figure = "synth_cells"
+max    = 18000
+
+# Standard-cell area after layout (release 1.1: 642,448 um2)
+[[goal]]
+figure = "cell_area_um2"
+max    = 540000

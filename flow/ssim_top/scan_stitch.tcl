@@ -55,6 +55,10 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
   if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm SCE] eq "NULL"} continue
+
+  # Spare flops stay out of the chains: their scan inputs are tied, so
+  # that a metal-only change can take them as plain flops
+  if {[string match spare_* [$inst getName]]} continue
   set root [clock_root [$inst findITerm CLK]]
   if {![dict exists $flops $root]} {
     utl::error FLW 930 "scan_stitch: [$inst getName] is clocked from '$root'"
