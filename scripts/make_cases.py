@@ -4,6 +4,7 @@
 # Generates the testbench scenes and expected echoes
 # ============================================================
 
+import dataclasses
 import math
 import random
 import sys
@@ -99,6 +100,17 @@ def sea_scene(frame, seed):
 # Settings
 # ------------------------------------------------------------
 
+# GROUP by run. The workload bursts keep GROUP 2, because the burst figures
+# are measured on them and must stay free of contention, and the reset
+# runs reuse them. The registers run carries GROUP 3, the contention run
+# GROUP 0, the range run GROUP 1, and the saturate run GROUP 2 on its first
+# scene and GROUP 4 and 5 on the axis scene. GROUP 5 reads the tile in the
+# same order as GROUP 4 (G is capped at 16), so it checks the decode of the
+# field's upper bit. Every burst but the first saturate scene and the
+# reset_core burst sets every coordinate term.
+GROUPS_REQUIRED = (0, 1, 2, 3, 4)
+GROUPS_CAPPED = (5, 6, 7)
+
 # Four rows per beam: BEAM_ROW = 1024 / 4 with GROUP 2, and the offset of 128
 # keeps each beam sum inside its beam for the small BEAM_COL.
 WORKLOAD = model.Settings(
@@ -134,32 +146,36 @@ SATURATE = model.Settings(
     phase1_base=0x0100, phase1_col=512, phase1_height=96,
     group=2, scale=0)
 
-# The same geometry with the phases turned so that the twiddles of bins 8
-# and 24 put every large word on one axis, at opposite ends: SATURATE_REAL
-# limits only real parts and SATURATE_IMAG only imaginary parts, each in
-# both directions. Channel 1 is turned half a turn from channel 0.
+# Axis scene: 16 rows per beam with GROUP 4 (BEAM_ROW = 1024 / 16), and a
+# BEAM_COL large enough that a few lane pairs share a beam. The phases are
+# turned so that the twiddles of bins 8 and 24 put every large word on one
+# axis, at opposite ends: SATURATE_REAL limits only real parts and
+# SATURATE_IMAG only imaginary parts, each in both directions. Channel 1 is
+# turned half a turn from channel 0. The scene's heights follow this
+# geometry, and SATURATE_IMAG may differ from it only in the phase bases and
+# GROUP, because both read the same beats.
 SATURATE_REAL = model.Settings(
-    delay_height=1024,
-    beam_base=16384 + 128, beam_row=256,
-    phase0_base=0xC000, phase0_height=1024,
-    phase1_base=0x4000, phase1_height=1024,
-    group=2, scale=0)
+    delay_base=512, delay_col=40, delay_col2=2, delay_row2=-3, delay_height=1024,
+    beam_base=16384 + 512, beam_row=64, beam_col=24,
+    phase0_base=0xC000, phase0_col=300, phase0_height=1024,
+    phase1_base=0x4000, phase1_col=300 + 16384, phase1_height=1024,
+    group=4, scale=0)
 
-SATURATE_IMAG = model.Settings(
-    delay_height=1024,
-    beam_base=16384 + 128, beam_row=256,
-    phase0_base=0x0000, phase0_height=1024,
-    phase1_base=0x8000, phase1_height=1024,
-    group=2, scale=0)
+SATURATE_IMAG = dataclasses.replace(SATURATE_REAL, phase0_base=0x0000, phase1_base=0x8000, group=5)
 
 # Wide spreads in delay and beam: many cells fall below the window, above it,
 # or into the aliases of bins and beams that only the upper bits reject.
+# GROUP 1 puts the lanes two rows apart, 800 beam units, so many pairs share
+# a beam and contend.
 RANGE = model.Settings(
     delay_base=32768, delay_col=700, delay_col2=8, delay_row2=-6, delay_height=-20,
     beam_base=8192, beam_row=400, beam_col=-100,
     phase0_base=0x2000, phase0_col=333, phase0_height=21,
     phase1_base=0x6000, phase1_col=377, phase1_height=25,
-    group=2, scale=2)
+    group=1, scale=2)
+
+COORDINATES = ("delay_col", "delay_col2", "delay_row2", "delay_height", "beam_row", "beam_col",
+               "phase0_col", "phase0_height", "phase1_col", "phase1_height")
 
 
 # ------------------------------------------------------------
@@ -189,21 +205,62 @@ def saturate_scene():
     return to_records(field)
 
 
-def saturate_axis_scene():
+def cell_at(row, column):
+    return 4 * (row >> 5) + (column >> 5), 32 * (row & 31) + (column & 31)
+
+
+def height_for_bin(settings, row, column, bin_):
+    """Height that puts a cell in the middle of a delay bin."""
+    u = row - 64
+    v = column - 64
+    s = settings
+    flat = s.delay_base + s.delay_col * v + s.delay_col2 * v * v + s.delay_row2 * u * u
+    return round((1024 * bin_ + 512 - flat) / s.delay_height)
+
+
+def phase_error(index, target):
+    return (64 * index - target + 0x8000) % 0x10000 - 0x8000
+
+
+def saturate_axis_scene(settings):
     rng = random.Random(43)
     field = []
+    cells = {}
     for row in range(SIZE):
         line = []
         for column in range(SIZE):
-            line.append(record(16 + rng.uniform(-4, 4), rng.uniform(0, 300)))
+            target = 16 + 3 * math.sin(0.11 * row + 0.07 * column) + rng.uniform(-1, 1)
+            line.append(record(height_for_bin(settings, row, column, target), rng.uniform(0, 150)))
+            _, beam, *_ = model.cell_geometry(settings, *cell_at(row, column), 0)
+            cells.setdefault(beam, []).append((row, column))
         field.append(line)
 
     # Every beam holds one pair of bright words half a turn apart, in bins 8
-    # and 40 for even beams and 24 and 56 for odd beams, two cells each
-    for beam in range(32):
+    # and 40 for even beams and 24 and 56 for odd beams, two cells each.
+    # Each word carries about 40,000, so its phase must stay within a few
+    # degrees of the diagonal to keep both components below 32,768 until
+    # the twiddle turns it onto the axis. Bright cells are therefore picked
+    # where the column and row terms leave the phase of the bin within 1,024
+    # units (5.6 degrees), on columns a multiple of four from the centre,
+    # where the two PHASE_COL values agree modulo a turn.
+    for beam, places in sorted(cells.items()):
         low = 8 if beam % 2 == 0 else 24
-        for row, column, height in ((0, 10, low), (1, 20, low), (2, 30, low + 32), (3, 40, low + 32)):
-            field[4 * beam + row][column] = record(height, 45000)
+        bright = []
+        for bin_ in (low, low + 32):
+            targets = (settings.phase0_base + 1024 * bin_, settings.phase1_base + 1024 * bin_)
+            scored = []
+            for row, column in places:
+                if (column - 64) % 4 or (row, column) in [place for _, place in bright]:
+                    continue
+                height = height_for_bin(settings, row, column, bin_)
+                kept, _, cell_bin, index0, index1, _ = model.cell_geometry(settings, *cell_at(row, column), record(height, 0))
+                error = max(abs(phase_error(index, target)) for index, target in zip((index0, index1), targets))
+                if kept and cell_bin == bin_ and error <= 1024:
+                    scored.append((error, (row, column), height))
+            bright += [(height, place) for _, place, height in sorted(scored)[:2]]
+        if len(bright) == 4:
+            for height, (row, column) in bright:
+                field[row][column] = record(height, 40000)
     return to_records(field)
 
 
@@ -250,6 +307,66 @@ def outside_counts(settings, records):
 
 
 # ------------------------------------------------------------
+# Lane faults
+# ------------------------------------------------------------
+
+def echo_of(words):
+    echo = []
+    for beam in range(model.BEAMS):
+        outputs = [model.transform(words[channel][beam])[0] for channel in range(model.CHANNELS)]
+        echo += [model.pack(outputs[0][model.bitreverse6(n)], outputs[1][model.bitreverse6(n)])
+                 for n in range(model.BINS)]
+    return echo
+
+
+def moved_echo(settings, records, place):
+    """Echo with cell n of each tile evaluated at tile position place[n]."""
+    words = [[[(0, 0)] * model.BINS for _ in range(model.BEAMS)] for _ in range(model.CHANNELS)]
+    for index, word in enumerate(records):
+        tile, n = divmod(index, model.CELLS)
+        kept, beam, bin_, index0, index1, amplitude = model.cell_geometry(settings, tile, place[n], word)
+        if not kept:
+            continue
+        for channel, phase in enumerate((index0, index1)):
+            re, im = model.rotate(amplitude, phase)
+            old_re, old_im = words[channel][beam][bin_]
+            words[channel][beam][bin_] = (model.signed16(old_re + re), model.signed16(old_im + im))
+    return echo_of(words)
+
+
+def lane_faults(group):
+    """Wrong positions for the cells of each lane, as a faulty lane would step them.
+
+    Positions past the last row of a tile stand for the rows of the next
+    tile down, which is what the model computes from them.
+    """
+    rows = 1 << min(group, 4)
+    slots = {}
+    for cycle in range(model.READ_CYCLES):
+        for lane, n in enumerate(model.lane_cells(group, cycle)):
+            slots[n] = (lane, cycle)
+    other = group & 3 if group > 4 else max(group - 1, 1 - group)
+    cells = range(model.CELLS)
+    return {
+        "lane 1 one row low": [n + 32 if slots[n][0] else n for n in cells],
+        "lane 1 column not swapped": [n ^ 1 if slots[n][0] else n for n in cells],
+        "group step one row long": [n + 32 * ((n >> 5) // (2 * rows)) for n in cells],
+        f"rows stepped as GROUP {other}": [model.lane_cells(other, slots[n][1])[slots[n][0]] for n in cells],
+    }
+
+
+def check_faults(name, settings, records, result):
+    check(moved_echo(settings, records, range(model.CELLS)) == result.echo, f"{name}: fault model differs from the model")
+    for fault, place in lane_faults(settings.group).items():
+        if place == list(range(model.CELLS)):
+            print(f"    {fault}: moves no cell at GROUP {settings.group}")
+            continue
+        changed = sum(a != b for a, b in zip(moved_echo(settings, records, place), result.echo))
+        check(changed > 0, f"{name}: {fault} leaves the echo unchanged")
+        print(f"    {fault}: {changed} of {len(result.echo)} echo words change")
+
+
+# ------------------------------------------------------------
 # Cases
 # ------------------------------------------------------------
 
@@ -258,14 +375,47 @@ def check(condition, text):
         raise SystemExit(f"make_cases: {text}")
 
 
+def beams_hit(settings, records):
+    beams = set()
+    for index, word in enumerate(records):
+        kept, beam, *_ = model.cell_geometry(settings, index // model.CELLS, index % model.CELLS, word)
+        if kept:
+            beams.add(beam)
+    return len(beams)
+
+
+def report(name, settings, records, result):
+    print(f"{name:<16} GROUP {settings.group}  accumulated {result.accumulated:5}  contention {result.contention:4}  "
+          f"beams {beams_hit(settings, records):2}  saturated {int(result.saturated)}")
+
+
 def natural(name, settings, records, result):
     check(not result.saturated, f"{name} saturates")
     check(largest_word(settings, records) < WORD_LIMIT, f"{name} has an accumulated word above {WORD_LIMIT}")
     check(result.accumulated > 0.9 * len(records), f"{name} keeps only {result.accumulated} cells")
 
 
+# A burst that covers a GROUP for the lanes: every coordinate term set, and
+# enough cells over enough beams that a misplaced cell shows in the echo
+def lane_burst(name, settings, records, result):
+    unset = [field for field in COORDINATES if getattr(settings, field) == 0]
+    check(not unset, f"{name} leaves {', '.join(unset)} at 0")
+    check(result.accumulated > 4000, f"{name} keeps only {result.accumulated} cells")
+    check(beams_hit(settings, records) >= 8, f"{name} hits fewer than 8 beams")
+    check(result.contention > 0, f"{name} never contends")
+    check_faults(name, settings, records, result)
+
+
+def check_groups(bursts):
+    groups = {settings.group for settings in bursts}
+    missing = [group for group in GROUPS_REQUIRED if group not in groups]
+    check(not missing, f"no burst at GROUP {missing}")
+    check(groups & set(GROUPS_CAPPED), f"no burst at GROUP {GROUPS_CAPPED}")
+
+
 def main():
     frames = [sea_scene(frame, 1000 + frame) for frame in range(3)]
+    bursts = []
 
     folder = CASES / "workload"
     write_registers(folder / "regs.hex", WORKLOAD)
@@ -274,19 +424,23 @@ def main():
         result = write_expected(folder, f"_{frame}", WORKLOAD, records)
         natural(f"workload frame {frame}", WORKLOAD, records, result)
         check(result.contention == 0, f"workload frame {frame} contends")
-        print(f"workload {frame}: accumulated {result.accumulated}, contention {result.contention}")
+        report(f"workload {frame}", WORKLOAD, records, result)
+        check_faults(f"workload frame {frame}", WORKLOAD, records, result)
+    bursts.append(WORKLOAD)
 
     folder = CASES / "registers"
     write_registers(folder / "regs_1.hex", SECOND)
     result = write_expected(folder, "_1", SECOND, frames[1])
     natural("second settings", SECOND, frames[1], result)
-    print(f"registers 1: accumulated {result.accumulated}, contention {result.contention}")
+    report("registers 1", SECOND, frames[1], result)
+    check_faults("second settings", SECOND, frames[1], result)
+    bursts.append(SECOND)
 
     # Settings left at their reset value of 0: every cell falls in beam 0, bin 0
     folder = CASES / "reset_core"
     write_registers(folder / "regs.hex", model.Settings())
     result = write_expected(folder, "", model.Settings(), frames[0])
-    print(f"reset_core: accumulated {result.accumulated}, contention {result.contention}")
+    report("reset_core", model.Settings(), frames[0], result)
 
     folder = CASES / "contention"
     records = sea_scene(5, 2005)
@@ -295,7 +449,9 @@ def main():
     result = write_expected(folder, "", CONTENTION, records)
     natural("contention", CONTENTION, records, result)
     check(result.contention > 4000, f"contention scene contends only {result.contention} times")
-    print(f"contention: accumulated {result.accumulated}, contention {result.contention}")
+    report("contention", CONTENTION, records, result)
+    check_faults("contention", CONTENTION, records, result)
+    bursts.append(CONTENTION)
 
     folder = CASES / "saturate"
     records = saturate_scene()
@@ -303,19 +459,23 @@ def main():
     write_hex(folder / "beats.hex", model.beats(records), 16)
     result = write_expected(folder, "", SATURATE, records)
     check(result.saturated, "saturate scene does not saturate")
-    print(f"saturate: accumulated {result.accumulated}, largest word {largest_word(SATURATE, records):.0f}")
+    report("saturate", SATURATE, records, result)
+    print(f"    largest word {largest_word(SATURATE, records):.0f}")
+    bursts.append(SATURATE)
 
     # One component alone limits in every partition, so the sticky bit must
     # follow either component
-    records = saturate_axis_scene()
+    records = saturate_axis_scene(SATURATE_REAL)
     write_hex(folder / "beats_axis.hex", model.beats(records), 16)
     for name, settings, expected in (("real", SATURATE_REAL, [True, False]), ("imag", SATURATE_IMAG, [False, True])):
         write_registers(folder / f"regs_{name}.hex", settings)
         result = write_expected(folder, f"_{name}", settings, records)
         parts = limited_parts(settings, records)
         check(all(part == expected for part in parts), f"saturate {name} scene limits {parts}")
-        check(result.contention == 0, f"saturate {name} scene contends")
-        print(f"saturate {name}: accumulated {result.accumulated}, largest word {largest_word(settings, records):.0f}")
+        report(f"saturate {name}", settings, records, result)
+        print(f"    largest word {largest_word(settings, records):.0f}")
+        lane_burst(f"saturate {name}", settings, records, result)
+        bursts.append(settings)
 
     folder = CASES / "range"
     records = range_scene()
@@ -327,7 +487,12 @@ def main():
     check(largest_word(RANGE, records) < WORD_LIMIT, f"range scene has an accumulated word above {WORD_LIMIT}")
     check(0.25 * len(records) < result.accumulated < 0.75 * len(records), f"range scene keeps {result.accumulated} cells")
     check(min(counts.values()) > 500, f"range scene misses a kind of outside cell: {counts}")
-    print(f"range: accumulated {result.accumulated}, outside {counts}")
+    report("range", RANGE, records, result)
+    print(f"    outside {counts}")
+    lane_burst("range", RANGE, records, result)
+    bursts.append(RANGE)
+
+    check_groups(bursts)
 
 
 if __name__ == "__main__":
