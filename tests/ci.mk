@@ -8,9 +8,9 @@ SIGNOFF_CORES ?= 8
 PART_BASE     := build/ssim_part/results/ihp-sg13g2/ssim_part/base
 TOP_BASE      := build/ssim_top/results/ihp-sg13g2/ssim_top/base
 
-.PHONY: test test-docs test-model test-function test-latency test-four-state test-flow test-early
+.PHONY: test test-docs test-model test-frontend test-function test-latency test-four-state test-flow test-early
 
-test: test-docs test-model test-function test-latency test-four-state test-flow test-early
+test: test-docs test-model test-frontend test-function test-latency test-four-state test-flow test-early
 	@echo "make test: every step passed"
 
 # ------------------------------------------------------------
@@ -24,6 +24,15 @@ test-docs:
 # ------------------------------------------------------------
 test-model:
 	$(PYTEST_PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_handoff_antenna.py
+
+# ------------------------------------------------------------
+# Tile store and both geometry lanes against the model
+# ------------------------------------------------------------
+FRONTEND_RTL  ?= rtl
+FRONTEND_SEED ?= 1
+
+test-frontend:
+	$(PYTHON) tests/frontend/frontend.py --rtl $(FRONTEND_RTL) --seed $(FRONTEND_SEED)
 
 # ------------------------------------------------------------
 # Bench, coverage and mutants at both levels

@@ -198,7 +198,7 @@ which the flow takes every macro view.
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `model/` | bit-exact Python model of a burst |
 | `tb/` | the self-checking top-level bench, the partition latency test, the four-state and scan benches |
-| `tests/` | model tests, generated bench cases (`scripts/make_cases.py`), CI targets |
+| `tests/` | model tests, the front-end test of the tile store and both geometry lanes, generated bench cases (`scripts/make_cases.py`), CI targets |
 | `flow/` | ORFS configurations, SDC by mode, floorplan, pins, power grid, scan and stage hooks |
 | `scripts/` | memory list, table generator, flow, floorplan, scan, four-state and flat timing checks, hand-off views and their checks, release run |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
@@ -217,7 +217,8 @@ packages).
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test command: every `.rst` parsed by docutils, model tests and the antenna script's unit test, bench with coverage and mutants at both levels, update latency, four-state simulation at both levels, partition through placement, top through synthesis, withdrawn-shape check, early sign-off at both levels |
+| `make test` | the CI test command: every `.rst` parsed by docutils, model tests and the antenna script's unit test, the front-end test, bench with coverage and mutants at both levels, update latency, four-state simulation at both levels, partition through placement, top through synthesis, withdrawn-shape check, early sign-off at both levels |
+| `make test-frontend` | the tile store and both geometry lanes, wired as in `ssim_top`, against the model's cells in read order (`tests/frontend/frontend.py`, Icarus, about 20 s); `FRONTEND_SEED=N` picks the seed, `FRONTEND_RTL=DIR` a copy of the RTL |
 | `make signoff` | `make layout` (both levels to GDS, the partition's views, the top's ECO stage), the sign-off command on `ssim_part` and `ssim_top` (`--record`), then the own checks: scan flush, flat timing, floorplan and four-state of the top, scan flush, four-state, update latency and withdrawn shape for the rest, and the partition's layout and netlists' SHA-256 against release 1.0's in `runs/layout_hashes.txt`; reports each step that failed |
 | `make own-checks` | the own checks of `make signoff` alone; the `check-*` targets run one |
 | `make rebuild-release RELEASE=1.1` | `scripts/rebuild_release.sh`: release 1.0 or 1.1 from its release commit in `build/rebuild/RELEASE/tree` with its own build folder, `make layout` there, and its layouts and netlists against `runs/layout_hashes.txt` (9 files for 1.0, 13 for 1.1) |
