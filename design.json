@@ -8,6 +8,7 @@
     "rtl/ssim_butterfly.sv",
     "rtl/ssim_cell_input.sv",
     "rtl/ssim_clock_gate.sv",
+    "rtl/ssim_column_terms.sv",
     "rtl/ssim_echo_collector.sv",
     "rtl/ssim_geometry_lane.sv",
     "rtl/ssim_part.sv",

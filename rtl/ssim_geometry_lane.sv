@@ -3,7 +3,10 @@
 // Delay, beam and phase geometry of one cell
 // ============================================================
 
-module ssim_geometry_lane (
+module ssim_geometry_lane #(
+  // Lane 1 takes the rows one group below lane 0's
+  parameter bit GROUP_OFFSET = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
@@ -12,23 +15,24 @@ module ssim_geometry_lane (
   // Cell from the tile store
   input  logic        in_valid,
   input  logic [31:0] in_record,
-  input  logic [6:0]  in_row,
-  input  logic [6:0]  in_col,
+  input  logic [1:0]  in_tile_row,
+  input  logic        in_tile_start,
+  input  logic        in_row_start,
+  input  logic        in_group_start,
+  input  logic [2:0]  group_shift,
+
+  // Column terms of the cell in stage 1
+  input  logic [31:0] column_delay,
+  input  logic [31:0] column_beam,
+  input  logic [15:0] column_phase0,
+  input  logic [15:0] column_phase1,
 
   // Active settings
   input  logic [31:0] delay_base,
-  input  logic [15:0] delay_col,
-  input  logic [15:0] delay_col2,
   input  logic [15:0] delay_row2,
   input  logic [15:0] delay_height,
-  input  logic [31:0] beam_base,
   input  logic [15:0] beam_row,
-  input  logic [15:0] beam_col,
-  input  logic [15:0] phase0_base,
-  input  logic [15:0] phase0_col,
   input  logic [15:0] phase0_height,
-  input  logic [15:0] phase1_base,
-  input  logic [15:0] phase1_col,
   input  logic [15:0] phase1_height,
   input  logic [3:0]  scale,
 
@@ -46,82 +50,142 @@ module ssim_geometry_lane (
   // Operands
   // ============================================================
 
-  logic signed [6:0]  row_offset;
-  logic signed [6:0]  col_offset;
   logic signed [15:0] height;
   logic [15:0]        amplitude;
-
-  logic signed [15:0] delay_col_coefficient;
-  logic signed [15:0] delay_col2_coefficient;
-  logic signed [15:0] delay_row2_coefficient;
   logic signed [8:0]  delay_height_low;
   logic signed [7:0]  delay_height_high;
-  logic signed [15:0] beam_row_coefficient;
-  logic signed [15:0] beam_col_coefficient;
-  logic signed [15:0] phase0_col_coefficient;
-  logic signed [15:0] phase1_col_coefficient;
+  logic [31:0]        row2;
+  logic [31:0]        row2_negative;
+  logic [31:0]        row_step;
+  logic [31:0]        row_step_negative;
 
-  // R - 64 and C - 64 as 7-bit two's complement
-  assign row_offset = {!in_row[6], in_row[5:0]};
-  assign col_offset = {!in_col[6], in_col[5:0]};
-  assign height     = in_record[15:0];
-  assign amplitude  = in_record[31:16];
-
-  assign delay_col_coefficient  = delay_col;
-  assign delay_col2_coefficient = delay_col2;
-  assign delay_row2_coefficient = delay_row2;
-  assign delay_height_low       = {1'b0, delay_height[7:0]};
-  assign delay_height_high      = delay_height[15:8];
-  assign beam_row_coefficient   = beam_row;
-  assign beam_col_coefficient   = beam_col;
-  assign phase0_col_coefficient = phase0_col;
-  assign phase1_col_coefficient = phase1_col;
+  assign height            = in_record[15:0];
+  assign amplitude         = in_record[31:16];
+  assign delay_height_low  = {1'b0, delay_height[7:0]};
+  assign delay_height_high = delay_height[15:8];
+  assign row2              = 32'(signed'(delay_row2));
+  assign row2_negative     = -row2;
+  assign row_step          = 32'(signed'(beam_row));
+  assign row_step_negative = -row_step;
 
   // ============================================================
-  // Stage 1: products of the offsets and of the height
+  // Row terms
   // ============================================================
 
-  logic [12:0]        row_square;
-  logic [12:0]        col_square;
-  logic signed [22:0] delay_col_product;
+  // First row of the tile: -64, -32, 0 or 32
+  logic [31:0] start_square;
+  logic [31:0] start_linear;
+  logic [31:0] start_beam;
+
+  always_comb begin
+    case (in_tile_row)
+      2'd0: begin
+        start_square = row2 << 12;
+        start_linear = row2_negative << 6;
+        start_beam   = row_step_negative << 6;
+      end
+      2'd1: begin
+        start_square = row2 << 10;
+        start_linear = row2_negative << 5;
+        start_beam   = row_step_negative << 5;
+      end
+      2'd2: begin
+        start_square = '0;
+        start_linear = '0;
+        start_beam   = '0;
+      end
+      default: begin
+        start_square = row2 << 10;
+        start_linear = row2 << 5;
+        start_beam   = row_step << 5;
+      end
+    endcase
+  end
+
+  // A tile starts from its first row, offset by a group in lane 1. A row
+  // inside a group steps by one, the first row of a group by the group
+  // size plus one.
+  logic        row_jump;
+  logic        row_extend;
+  logic        row_clock;
+  logic [31:0] row_delay;
+  logic [31:0] row_difference;
+  logic [31:0] row_beam;
+  logic [31:0] delay_from;
+  logic [31:0] delay_difference;
+  logic [31:0] delay_group;
+  logic [31:0] delay_square;
+  logic [31:0] delay_jump;
+  logic [31:0] difference_from;
+  logic [31:0] difference_step;
+  logic [31:0] difference_group;
+  logic [31:0] beam_from;
+  logic [31:0] beam_step;
+  logic [31:0] beam_group;
+
+  assign row_jump   = in_group_start && !in_tile_start;
+  assign row_extend = in_tile_start ? GROUP_OFFSET : row_jump;
+
+  // Delay: R2 * u * u plus the delay base
+  assign delay_from       = in_tile_start ? delay_base : row_delay;
+  assign delay_difference = in_tile_start ? start_square : row_difference;
+  assign delay_group      = in_tile_start ? (GROUP_OFFSET ? start_linear << (group_shift + 3'd1) : '0)
+                                          : (row_jump ? row_difference << group_shift : '0);
+  assign delay_square     = row_extend ? row2 << (2 * group_shift) : '0;
+  assign delay_jump       = row_jump ? row2 << group_shift : '0;
+
+  // Difference to the next row: R2 * (2u + 1)
+  assign difference_from  = in_tile_start ? start_linear << 1 : row_difference;
+  assign difference_step  = in_tile_start ? row2 : row2 << 1;
+  assign difference_group = row_extend ? row2 << (group_shift + 3'd1) : '0;
+
+  // Beam: BEAM_ROW * u
+  assign beam_from  = in_tile_start ? start_beam : row_beam;
+  assign beam_step  = in_tile_start ? '0 : row_step;
+  assign beam_group = row_extend ? row_step << group_shift : '0;
+
+  ssim_clock_gate u_row_gate (
+    .clk         (clk),
+    .reset_n     (rst_n),
+    .enable      (in_valid && !stall && in_row_start),
+    .test_enable (test_enable),
+    .gated_clock (row_clock)
+  );
+
+  always_ff @(posedge row_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      row_delay      <= '0;
+      row_difference <= '0;
+      row_beam       <= '0;
+    end else begin
+      row_delay      <= delay_from + delay_difference + delay_group + delay_square + delay_jump;
+      row_difference <= difference_from + difference_step + difference_group;
+      row_beam       <= beam_from + beam_step + beam_group;
+    end
+  end
+
+  // ============================================================
+  // Stage 1: height products
+  // ============================================================
+
   logic signed [23:0] height_product_low;
   logic signed [23:0] height_product_high;
-  logic signed [22:0] beam_row_product;
-  logic signed [22:0] beam_col_product;
-  logic [15:0]        phase0_col_product;
-  logic [15:0]        phase1_col_product;
   logic [15:0]        phase0_low_product;
   logic [15:0]        phase1_low_product;
   logic [7:0]         phase0_high_product;
   logic [7:0]         phase1_high_product;
 
-  assign row_square          = 13'(row_offset * row_offset);
-  assign col_square          = 13'(col_offset * col_offset);
-  assign delay_col_product   = delay_col_coefficient * col_offset;
+  // Phases wrap modulo 2^16: only the low 16 bits of each product count
   assign height_product_low  = height * delay_height_low;
   assign height_product_high = height * delay_height_high;
-  assign beam_row_product    = beam_row_coefficient * row_offset;
-  assign beam_col_product    = beam_col_coefficient * col_offset;
-
-  // Phases wrap modulo 2^16: only the low 16 bits of each product count.
-  // The products are summed in stage 2, which has the time to spare.
-  assign phase0_col_product  = 16'(phase0_col_coefficient * col_offset);
-  assign phase1_col_product  = 16'(phase1_col_coefficient * col_offset);
   assign phase0_low_product  = 16'(in_record[15:0] * phase0_height[7:0]);
   assign phase1_low_product  = 16'(in_record[15:0] * phase1_height[7:0]);
   assign phase0_high_product = in_record[7:0] * phase0_height[15:8];
   assign phase1_high_product = in_record[7:0] * phase1_height[15:8];
 
   logic               s1_valid;
-  logic [12:0]        s1_row_square;
-  logic [12:0]        s1_col_square;
-  logic signed [22:0] s1_delay_col_product;
   logic signed [23:0] s1_height_product_low;
   logic signed [23:0] s1_height_product_high;
-  logic signed [22:0] s1_beam_row_product;
-  logic signed [22:0] s1_beam_col_product;
-  logic [15:0]        s1_phase0_col_product;
-  logic [15:0]        s1_phase1_col_product;
   logic [15:0]        s1_phase0_low_product;
   logic [15:0]        s1_phase1_low_product;
   logic [7:0]         s1_phase0_high_product;
@@ -147,30 +211,16 @@ module ssim_geometry_lane (
 
   always_ff @(posedge s1_clock or negedge rst_n) begin
     if (!rst_n) begin
-      s1_row_square          <= '0;
-      s1_col_square          <= '0;
-      s1_delay_col_product   <= '0;
       s1_height_product_low  <= '0;
       s1_height_product_high <= '0;
-      s1_beam_row_product    <= '0;
-      s1_beam_col_product    <= '0;
-      s1_phase0_col_product  <= '0;
-      s1_phase1_col_product  <= '0;
       s1_phase0_low_product  <= '0;
       s1_phase1_low_product  <= '0;
       s1_phase0_high_product <= '0;
       s1_phase1_high_product <= '0;
       s1_amplitude           <= '0;
     end else begin
-      s1_row_square          <= row_square;
-      s1_col_square          <= col_square;
-      s1_delay_col_product   <= delay_col_product;
       s1_height_product_low  <= height_product_low;
       s1_height_product_high <= height_product_high;
-      s1_beam_row_product    <= beam_row_product;
-      s1_beam_col_product    <= beam_col_product;
-      s1_phase0_col_product  <= phase0_col_product;
-      s1_phase1_col_product  <= phase1_col_product;
       s1_phase0_low_product  <= phase0_low_product;
       s1_phase1_low_product  <= phase1_low_product;
       s1_phase0_high_product <= phase0_high_product;
@@ -180,117 +230,32 @@ module ssim_geometry_lane (
   end
 
   // ============================================================
-  // Stage 2: square terms split in halves, beam and phase sums
+  // Stage 2: sums, range checks, output register
   // ============================================================
 
-  logic signed [7:0]  col_square_low;
-  logic signed [6:0]  col_square_high;
-  logic signed [7:0]  row_square_low;
-  logic signed [6:0]  row_square_high;
-  logic signed [31:0] delay_middle;
-  // The low bits of the beam, phase and delay sums only carry into the fields
+  // The low bits of the sums only carry into the fields
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [31:0] beam_sum;
+  logic [31:0] delay;
+  logic [31:0] beam_sum;
+  logic [15:0] phase0;
+  logic [15:0] phase1;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [23:0] col2_product_low;
-  logic signed [22:0] col2_product_high;
-  logic signed [23:0] row2_product_low;
-  logic signed [22:0] row2_product_high;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [15:0]        phase0;
-  logic [15:0]        phase1;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic        delay_in_range;
+  logic        beam_in_range;
+  logic        out_clock;
 
-  assign col_square_low    = {1'b0, s1_col_square[6:0]};
-  assign col_square_high   = {1'b0, s1_col_square[12:7]};
-  assign row_square_low    = {1'b0, s1_row_square[6:0]};
-  assign row_square_high   = {1'b0, s1_row_square[12:7]};
-  assign delay_middle      = signed'(delay_base) + 32'(s1_delay_col_product)
-                             + 32'(s1_height_product_low) + (32'(s1_height_product_high) <<< 8);
-  assign beam_sum          = signed'(beam_base) + 32'(s1_beam_row_product) + 32'(s1_beam_col_product);
-  assign col2_product_low  = delay_col2_coefficient * col_square_low;
-  assign col2_product_high = delay_col2_coefficient * col_square_high;
-  assign row2_product_low  = delay_row2_coefficient * row_square_low;
-  assign row2_product_high = delay_row2_coefficient * row_square_high;
-  assign phase0            = phase0_base + s1_phase0_col_product + s1_phase0_low_product
-                             + {s1_phase0_high_product, 8'd0};
-  assign phase1            = phase1_base + s1_phase1_col_product + s1_phase1_low_product
-                             + {s1_phase1_high_product, 8'd0};
-
-  logic               s2_valid;
-  logic signed [31:0] s2_delay_middle;
-  logic signed [23:0] s2_col2_product_low;
-  logic signed [22:0] s2_col2_product_high;
-  logic signed [23:0] s2_row2_product_low;
-  logic signed [22:0] s2_row2_product_high;
-  logic [4:0]         s2_beam;
-  logic               s2_beam_in_range;
-  logic [9:0]         s2_index0;
-  logic [9:0]         s2_index1;
-  logic [15:0]        s2_amplitude;
-  logic               s2_clock;
-
-  ssim_clock_gate u_stage2_gate (
-    .clk         (clk),
-    .reset_n     (rst_n),
-    .enable      (s1_valid && !stall),
-    .test_enable (test_enable),
-    .gated_clock (s2_clock)
-  );
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s2_valid <= 1'b0;
-    end else if (!stall) begin
-      s2_valid <= s1_valid;
-    end
-  end
-
-  always_ff @(posedge s2_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      s2_delay_middle      <= '0;
-      s2_col2_product_low  <= '0;
-      s2_col2_product_high <= '0;
-      s2_row2_product_low  <= '0;
-      s2_row2_product_high <= '0;
-      s2_beam              <= '0;
-      s2_beam_in_range     <= 1'b0;
-      s2_index0            <= '0;
-      s2_index1            <= '0;
-      s2_amplitude         <= '0;
-    end else begin
-      s2_delay_middle      <= delay_middle;
-      s2_col2_product_low  <= col2_product_low;
-      s2_col2_product_high <= col2_product_high;
-      s2_row2_product_low  <= row2_product_low;
-      s2_row2_product_high <= row2_product_high;
-      s2_beam              <= beam_sum[14:10];
-      s2_beam_in_range     <= (beam_sum[31:15] == 17'd0);
-      s2_index0            <= phase0[15:6];
-      s2_index1            <= phase1[15:6];
-      s2_amplitude         <= s1_amplitude;
-    end
-  end
-
-  // ============================================================
-  // Stage 3: delay sum, range checks, output register
-  // ============================================================
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [31:0] delay;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic               delay_in_range;
-  logic               out_clock;
-
-  assign delay          = s2_delay_middle
-                          + 32'(s2_col2_product_low) + (32'(s2_col2_product_high) <<< 7)
-                          + 32'(s2_row2_product_low) + (32'(s2_row2_product_high) <<< 7);
+  assign delay          = column_delay + row_delay
+                          + 32'(s1_height_product_low) + (32'(s1_height_product_high) << 8);
+  assign beam_sum       = column_beam + row_beam;
+  assign phase0         = column_phase0 + s1_phase0_low_product + {s1_phase0_high_product, 8'd0};
+  assign phase1         = column_phase1 + s1_phase1_low_product + {s1_phase1_high_product, 8'd0};
   assign delay_in_range = (delay[31:16] == 16'd0);
+  assign beam_in_range  = (beam_sum[31:15] == 17'd0);
 
   ssim_clock_gate u_output_gate (
     .clk         (clk),
     .reset_n     (rst_n),
-    .enable      (s2_valid && !stall),
+    .enable      (s1_valid && !stall),
     .test_enable (test_enable),
     .gated_clock (out_clock)
   );
@@ -299,7 +264,7 @@ module ssim_geometry_lane (
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else if (!stall) begin
-      out_valid <= s2_valid && s2_beam_in_range && delay_in_range;
+      out_valid <= s1_valid && beam_in_range && delay_in_range;
     end
   end
 
@@ -311,14 +276,14 @@ module ssim_geometry_lane (
       out_index1    <= '0;
       out_amplitude <= '0;
     end else begin
-      out_beam      <= s2_beam;
+      out_beam      <= beam_sum[14:10];
       out_bin       <= delay[15:10];
-      out_index0    <= s2_index0;
-      out_index1    <= s2_index1;
-      out_amplitude <= s2_amplitude;
+      out_index0    <= phase0[15:6];
+      out_index1    <= phase1[15:6];
+      out_amplitude <= s1_amplitude;
     end
   end
 
-  assign busy = s1_valid || s2_valid || out_valid;
+  assign busy = s1_valid || out_valid;
 
 endmodule

@@ -28,12 +28,14 @@ module ssim_tile_store (
   // Geometry lanes
   output logic        lane0_valid,
   output logic [31:0] lane0_record,
-  output logic [6:0]  lane0_row,
-  output logic [6:0]  lane0_col,
   output logic        lane1_valid,
   output logic [31:0] lane1_record,
-  output logic [6:0]  lane1_row,
-  output logic [6:0]  lane1_col
+  output logic [3:0]  cell_tile,
+  output logic        cell_tile_start,
+  output logic        cell_row_start,
+  output logic        cell_group_start,
+  output logic        cell_odd,
+  output logic [2:0]  group_shift
 );
 
   // ============================================================
@@ -213,17 +215,41 @@ module ssim_tile_store (
 
   always_comb begin
     case (group)
-      3'd0:    low_mask = 10'h01f;
-      3'd1:    low_mask = 10'h03f;
-      3'd2:    low_mask = 10'h07f;
-      3'd3:    low_mask = 10'h0ff;
-      default: low_mask = 10'h1ff;
+      3'd0: begin
+        low_mask    = 10'h01f;
+        group_shift = 3'd0;
+      end
+      3'd1: begin
+        low_mask    = 10'h03f;
+        group_shift = 3'd1;
+      end
+      3'd2: begin
+        low_mask    = 10'h07f;
+        group_shift = 3'd2;
+      end
+      3'd3: begin
+        low_mask    = 10'h0ff;
+        group_shift = 3'd3;
+      end
+      default: begin
+        low_mask    = 10'h1ff;
+        group_shift = 3'd4;
+      end
     endcase
   end
 
   assign group_bit  = {low_mask[8:0], 1'b1} & ~low_mask;
   assign lane0_cell = ({1'b0, read_cycle} & low_mask) | ({read_cycle, 1'b0} & ~low_mask & ~group_bit);
   assign lane1_cell = (lane0_cell | group_bit) ^ 10'd1;
+
+  // Boundaries of the lanes' walk over the tile
+  logic read_tile_start;
+  logic read_row_start;
+  logic read_group_start;
+
+  assign read_tile_start  = (read_cycle == 9'd0);
+  assign read_row_start   = (read_cycle[4:0] == 5'd0);
+  assign read_group_start = read_row_start && ((read_cycle[8:5] & low_mask[8:5]) == 4'd0);
 
   // ============================================================
   // SRAM buffers
@@ -305,8 +331,9 @@ module ssim_tile_store (
   logic       access_buffer;
   logic       access_parity;
   logic [3:0] access_tile;
-  logic [9:0] access_lane0_cell;
-  logic [9:0] access_lane1_cell;
+  logic       access_tile_start;
+  logic       access_row_start;
+  logic       access_group_start;
   logic       access_clock;
 
   ssim_clock_gate u_access_gate (
@@ -327,17 +354,19 @@ module ssim_tile_store (
 
   always_ff @(posedge access_clock or negedge rst_n) begin
     if (!rst_n) begin
-      access_buffer     <= 1'b0;
-      access_parity     <= 1'b0;
-      access_tile       <= '0;
-      access_lane0_cell <= '0;
-      access_lane1_cell <= '0;
+      access_buffer      <= 1'b0;
+      access_parity      <= 1'b0;
+      access_tile        <= '0;
+      access_tile_start  <= 1'b0;
+      access_row_start   <= 1'b0;
+      access_group_start <= 1'b0;
     end else begin
-      access_buffer     <= read_buffer;
-      access_parity     <= lane0_cell[0];
-      access_tile       <= read_tile;
-      access_lane0_cell <= lane0_cell;
-      access_lane1_cell <= lane1_cell;
+      access_buffer      <= read_buffer;
+      access_parity      <= lane0_cell[0];
+      access_tile        <= read_tile;
+      access_tile_start  <= read_tile_start;
+      access_row_start   <= read_row_start;
+      access_group_start <= read_group_start;
     end
   end
 
@@ -350,8 +379,9 @@ module ssim_tile_store (
   logic        capture_buffer;
   logic        capture_parity;
   logic [3:0]  capture_tile;
-  logic [9:0]  capture_lane0_cell;
-  logic [9:0]  capture_lane1_cell;
+  logic        capture_tile_start;
+  logic        capture_row_start;
+  logic        capture_group_start;
   logic [31:0] capture_buffer0_even;
   logic [31:0] capture_buffer0_odd;
   logic [31:0] capture_buffer1_even;
@@ -416,17 +446,19 @@ module ssim_tile_store (
 
   always_ff @(posedge capture_clock or negedge rst_n) begin
     if (!rst_n) begin
-      capture_buffer     <= 1'b0;
-      capture_parity     <= 1'b0;
-      capture_tile       <= '0;
-      capture_lane0_cell <= '0;
-      capture_lane1_cell <= '0;
+      capture_buffer      <= 1'b0;
+      capture_parity      <= 1'b0;
+      capture_tile        <= '0;
+      capture_tile_start  <= 1'b0;
+      capture_row_start   <= 1'b0;
+      capture_group_start <= 1'b0;
     end else begin
-      capture_buffer     <= access_buffer;
-      capture_parity     <= access_parity;
-      capture_tile       <= access_tile;
-      capture_lane0_cell <= access_lane0_cell;
-      capture_lane1_cell <= access_lane1_cell;
+      capture_buffer      <= access_buffer;
+      capture_parity      <= access_parity;
+      capture_tile        <= access_tile;
+      capture_tile_start  <= access_tile_start;
+      capture_row_start   <= access_row_start;
+      capture_group_start <= access_group_start;
     end
   end
 
@@ -474,19 +506,21 @@ module ssim_tile_store (
 
   always_ff @(posedge lane_clock or negedge rst_n) begin
     if (!rst_n) begin
-      lane0_record <= '0;
-      lane0_row    <= '0;
-      lane0_col    <= '0;
-      lane1_record <= '0;
-      lane1_row    <= '0;
-      lane1_col    <= '0;
+      lane0_record     <= '0;
+      lane1_record     <= '0;
+      cell_tile        <= '0;
+      cell_tile_start  <= 1'b0;
+      cell_row_start   <= 1'b0;
+      cell_group_start <= 1'b0;
+      cell_odd         <= 1'b0;
     end else begin
-      lane0_record <= lane0_select;
-      lane0_row    <= {capture_tile[3:2], capture_lane0_cell[9:5]};
-      lane0_col    <= {capture_tile[1:0], capture_lane0_cell[4:0]};
-      lane1_record <= lane1_select;
-      lane1_row    <= {capture_tile[3:2], capture_lane1_cell[9:5]};
-      lane1_col    <= {capture_tile[1:0], capture_lane1_cell[4:0]};
+      lane0_record     <= lane0_select;
+      lane1_record     <= lane1_select;
+      cell_tile        <= capture_tile;
+      cell_tile_start  <= capture_tile_start;
+      cell_row_start   <= capture_row_start;
+      cell_group_start <= capture_group_start;
+      cell_odd         <= capture_parity;
     end
   end
 
