@@ -32,6 +32,7 @@
     "files": [
       "rtl/ssim_beam_router.sv",
       "rtl/ssim_beam_router_output.sv",
+      "rtl/ssim_column_terms.sv",
       "rtl/ssim_echo_collector.sv",
       "rtl/ssim_geometry_lane.sv",
       "rtl/ssim_reg_bridge_core.sv",

@@ -8,7 +8,8 @@
 # into stage 2, so it landed up to 1.2 mm from the gate that computes it,
 # at the end of 0.85 ns of wire buffers on a path that misses setup. The
 # stage-1 registers now sit at the gate that drives them, and the lanes'
-# input registers in the tile store at the centre of the logic they feed.
+# input registers in the tile store (records and the cell's place in the
+# read order) at the centre of the logic they feed.
 # The long wire then starts at a register, where the repair buffers it
 # from a clean edge.
 
@@ -54,7 +55,7 @@ if {$moved_stage1} {
 # Lane input registers: to the centre of their loads
 set moved_input 0
 foreach inst [$block getInsts] {
-  if {![regexp {^u_tile_store/lane[0-9]+_(col|row|record)} [$inst getName]]} continue
+  if {![regexp {^u_tile_store/(lane[0-9]+_record|cell_)} [$inst getName]]} continue
   set output [$inst findITerm Q]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
   set xs {}

@@ -262,8 +262,11 @@ def write_stimulus(bursts, out):
 
 def instance_lines(path, first="u_tile_store", last="u_lane1"):
     lines = path.read_text().splitlines()
-    start = next((i for i, line in enumerate(lines) if re.match(rf"\s*\w+\s+{first}\s*\(", line)), None)
-    final = next((i for i, line in enumerate(lines) if re.match(rf"\s*\w+\s+{last}\s*\(", line)), None)
+    # An instance opens with its module's name, or with the ')' that ends
+    # its parameters
+    opening = r"\s*(?:\w+|\))\s+{}\s*\("
+    start = next((i for i, line in enumerate(lines) if re.match(opening.format(first), line)), None)
+    final = next((i for i, line in enumerate(lines) if re.match(opening.format(last), line)), None)
     if start is None or final is None:
         return None, 0
     end = next(i for i in range(final, len(lines)) if lines[i].strip() == ");")
@@ -283,7 +286,7 @@ def check_wiring(rtl):
     else:
         offset = min(len(harness), len(top))
     return [f"WIRING harness line {harness_line + offset} differs from ssim_top.sv line {top_line + offset}: "
-            f"copy the top's u_tile_store, u_lane0 and u_lane1 instances into ssim_frontend_harness.sv"]
+            f"copy the top's instances from u_tile_store to u_lane1 into ssim_frontend_harness.sv"]
 
 
 # ------------------------------------------------------------

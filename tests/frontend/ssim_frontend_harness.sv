@@ -65,8 +65,10 @@ module ssim_frontend_harness (
 
   logic        lane_in_valid     [GEOMETRY_LANES];
   logic [31:0] lane_in_record    [GEOMETRY_LANES];
-  logic [6:0]  lane_in_row       [GEOMETRY_LANES];
-  logic [6:0]  lane_in_col       [GEOMETRY_LANES];
+  logic [31:0] column_delay      [GEOMETRY_LANES];
+  logic [31:0] column_beam       [GEOMETRY_LANES];
+  logic [15:0] column_phase0     [GEOMETRY_LANES];
+  logic [15:0] column_phase1     [GEOMETRY_LANES];
   logic        lane_out_valid    [GEOMETRY_LANES];
   logic [4:0]  lane_out_beam     [GEOMETRY_LANES];
   logic [5:0]  lane_out_bin      [GEOMETRY_LANES];
@@ -74,98 +76,135 @@ module ssim_frontend_harness (
   logic [9:0]  lane_out_index1   [GEOMETRY_LANES];
   logic [15:0] lane_out_amplitude[GEOMETRY_LANES];
   logic        lane_busy         [GEOMETRY_LANES];
+  logic [3:0]  cell_tile;
+  logic        cell_tile_start;
+  logic        cell_row_start;
+  logic        cell_group_start;
+  logic        cell_odd;
+  logic [2:0]  group_shift;
 
   // The instances below copy the top's line for line. The test compares
   // them with ssim_top.sv before it simulates.
   ssim_tile_store u_tile_store (
-    .clk             (clk_core),
-    .rst_n           (core_rst_n),
-    .test_enable     (scan_en),
-    .tile_valid      (tile_valid),
-    .tile_ready      (tile_ready),
-    .tile_last       (tile_last),
-    .tile_data       (tile_data),
-    .open_burst      (open_burst),
-    .tile_last_error (tile_last_error),
-    .read_enable     (read_enable),
-    .group           (group),
-    .burst_read_done (burst_read_done),
-    .busy            (tile_store_busy),
-    .stall           (stall),
-    .lane0_valid     (lane_in_valid[0]),
-    .lane0_record    (lane_in_record[0]),
-    .lane0_row       (lane_in_row[0]),
-    .lane0_col       (lane_in_col[0]),
-    .lane1_valid     (lane_in_valid[1]),
-    .lane1_record    (lane_in_record[1]),
-    .lane1_row       (lane_in_row[1]),
-    .lane1_col       (lane_in_col[1])
+    .clk              (clk_core),
+    .rst_n            (core_rst_n),
+    .test_enable      (scan_en),
+    .tile_valid       (tile_valid),
+    .tile_ready       (tile_ready),
+    .tile_last        (tile_last),
+    .tile_data        (tile_data),
+    .open_burst       (open_burst),
+    .tile_last_error  (tile_last_error),
+    .read_enable      (read_enable),
+    .group            (group),
+    .burst_read_done  (burst_read_done),
+    .busy             (tile_store_busy),
+    .stall            (stall),
+    .lane0_valid      (lane_in_valid[0]),
+    .lane0_record     (lane_in_record[0]),
+    .lane1_valid      (lane_in_valid[1]),
+    .lane1_record     (lane_in_record[1]),
+    .cell_tile        (cell_tile),
+    .cell_tile_start  (cell_tile_start),
+    .cell_row_start   (cell_row_start),
+    .cell_group_start (cell_group_start),
+    .cell_odd         (cell_odd),
+    .group_shift      (group_shift)
   );
 
-  ssim_geometry_lane u_lane0 (
-    .clk           (clk_core),
-    .rst_n         (core_rst_n),
-    .test_enable   (scan_en),
-    .stall         (stall),
-    .in_valid      (lane_in_valid[0]),
-    .in_record     (lane_in_record[0]),
-    .in_row        (lane_in_row[0]),
-    .in_col        (lane_in_col[0]),
-    .delay_base    (delay_base),
-    .delay_col     (delay_col),
-    .delay_col2    (delay_col2),
-    .delay_row2    (delay_row2),
-    .delay_height  (delay_height),
-    .beam_base     (beam_base),
-    .beam_row      (beam_row),
-    .beam_col      (beam_col),
-    .phase0_base   (phase0_base),
-    .phase0_col    (phase0_col),
-    .phase0_height (phase0_height),
-    .phase1_base   (phase1_base),
-    .phase1_col    (phase1_col),
-    .phase1_height (phase1_height),
-    .scale         (scale),
-    .out_valid     (lane_out_valid[0]),
-    .out_beam      (lane_out_beam[0]),
-    .out_bin       (lane_out_bin[0]),
-    .out_index0    (lane_out_index0[0]),
-    .out_index1    (lane_out_index1[0]),
-    .out_amplitude (lane_out_amplitude[0]),
-    .busy          (lane_busy[0])
+  ssim_column_terms u_column_terms (
+    .clk            (clk_core),
+    .rst_n          (core_rst_n),
+    .test_enable    (scan_en),
+    .stall          (stall),
+    .cell_valid     (lane_in_valid[0]),
+    .cell_tile_col  (cell_tile[1:0]),
+    .cell_row_start (cell_row_start),
+    .cell_odd       (cell_odd),
+    .delay_col      (delay_col),
+    .delay_col2     (delay_col2),
+    .beam_base      (beam_base),
+    .beam_col       (beam_col),
+    .phase0_base    (phase0_base),
+    .phase0_col     (phase0_col),
+    .phase1_base    (phase1_base),
+    .phase1_col     (phase1_col),
+    .lane0_delay    (column_delay[0]),
+    .lane0_beam     (column_beam[0]),
+    .lane0_phase0   (column_phase0[0]),
+    .lane0_phase1   (column_phase1[0]),
+    .lane1_delay    (column_delay[1]),
+    .lane1_beam     (column_beam[1]),
+    .lane1_phase0   (column_phase0[1]),
+    .lane1_phase1   (column_phase1[1])
   );
 
-  ssim_geometry_lane u_lane1 (
-    .clk           (clk_core),
-    .rst_n         (core_rst_n),
-    .test_enable   (scan_en),
-    .stall         (stall),
-    .in_valid      (lane_in_valid[1]),
-    .in_record     (lane_in_record[1]),
-    .in_row        (lane_in_row[1]),
-    .in_col        (lane_in_col[1]),
-    .delay_base    (delay_base),
-    .delay_col     (delay_col),
-    .delay_col2    (delay_col2),
-    .delay_row2    (delay_row2),
-    .delay_height  (delay_height),
-    .beam_base     (beam_base),
-    .beam_row      (beam_row),
-    .beam_col      (beam_col),
-    .phase0_base   (phase0_base),
-    .phase0_col    (phase0_col),
-    .phase0_height (phase0_height),
-    .phase1_base   (phase1_base),
-    .phase1_col    (phase1_col),
-    .phase1_height (phase1_height),
-    .scale         (scale),
-    .out_valid     (lane_out_valid[1]),
-    .out_beam      (lane_out_beam[1]),
-    .out_bin       (lane_out_bin[1]),
-    .out_index0    (lane_out_index0[1]),
-    .out_index1    (lane_out_index1[1]),
-    .out_amplitude (lane_out_amplitude[1]),
-    .busy          (lane_busy[1])
+  ssim_geometry_lane #(
+    .GROUP_OFFSET (1'b0)
+  ) u_lane0 (
+    .clk            (clk_core),
+    .rst_n          (core_rst_n),
+    .test_enable    (scan_en),
+    .stall          (stall),
+    .in_valid       (lane_in_valid[0]),
+    .in_record      (lane_in_record[0]),
+    .in_tile_row    (cell_tile[3:2]),
+    .in_tile_start  (cell_tile_start),
+    .in_row_start   (cell_row_start),
+    .in_group_start (cell_group_start),
+    .group_shift    (group_shift),
+    .column_delay   (column_delay[0]),
+    .column_beam    (column_beam[0]),
+    .column_phase0  (column_phase0[0]),
+    .column_phase1  (column_phase1[0]),
+    .delay_base     (delay_base),
+    .delay_row2     (delay_row2),
+    .delay_height   (delay_height),
+    .beam_row       (beam_row),
+    .phase0_height  (phase0_height),
+    .phase1_height  (phase1_height),
+    .scale          (scale),
+    .out_valid      (lane_out_valid[0]),
+    .out_beam       (lane_out_beam[0]),
+    .out_bin        (lane_out_bin[0]),
+    .out_index0     (lane_out_index0[0]),
+    .out_index1     (lane_out_index1[0]),
+    .out_amplitude  (lane_out_amplitude[0]),
+    .busy           (lane_busy[0])
+  );
+
+  ssim_geometry_lane #(
+    .GROUP_OFFSET (1'b1)
+  ) u_lane1 (
+    .clk            (clk_core),
+    .rst_n          (core_rst_n),
+    .test_enable    (scan_en),
+    .stall          (stall),
+    .in_valid       (lane_in_valid[1]),
+    .in_record      (lane_in_record[1]),
+    .in_tile_row    (cell_tile[3:2]),
+    .in_tile_start  (cell_tile_start),
+    .in_row_start   (cell_row_start),
+    .in_group_start (cell_group_start),
+    .group_shift    (group_shift),
+    .column_delay   (column_delay[1]),
+    .column_beam    (column_beam[1]),
+    .column_phase0  (column_phase0[1]),
+    .column_phase1  (column_phase1[1]),
+    .delay_base     (delay_base),
+    .delay_row2     (delay_row2),
+    .delay_height   (delay_height),
+    .beam_row       (beam_row),
+    .phase0_height  (phase0_height),
+    .phase1_height  (phase1_height),
+    .scale          (scale),
+    .out_valid      (lane_out_valid[1]),
+    .out_beam       (lane_out_beam[1]),
+    .out_bin        (lane_out_bin[1]),
+    .out_index0     (lane_out_index0[1]),
+    .out_index1     (lane_out_index1[1]),
+    .out_amplitude  (lane_out_amplitude[1]),
+    .busy           (lane_busy[1])
   );
 
   // ============================================================
