@@ -229,3 +229,31 @@ G4   The own checks of ``beam_last`` went         high     Explicit rules for th
      which make never applies: they reported
      nothing to do and passed without running.
 ==== ============================================ ======== ============================================ ========================================
+
+4. Release 2.0
+==============
+
+The plan's section for release 2.0 (lean lanes and spare cells in
+release 1.1's footprint) was reviewed in the same way before the lanes
+were written. Its findings are listed in the following table.
+
+==== ============================================ ======== ============================================ ========================================
+ID   Failing case                                 Severity Fix                                          Covered by
+==== ============================================ ======== ============================================ ========================================
+L1   The bench's cases ran only GROUP 0, 2 and 3  high     The tile store decodes GROUP once and hands  ``make test-frontend`` (CI and release
+     with real coordinate settings, so a lane              each cell its tile and whether it starts a   run): every cell handed to the router
+     wrong only at G = 2 between groups, at                tile, a row or a group, and log2 G; the      against the model over GROUP 0 to 7,
+     G = 16 or at GROUP 5 to 7 would pass it.              lanes step on these markers only. The cases  seen to fail on a lane whose step
+                                                           are regenerated with bursts at GROUP 1       between groups is one shift too long;
+                                                           (``range``), 4 and 5 (``saturate``).         locked bench on the new cases; mutants
+L2   A spare scan flop with its clock tied stops  high     Spare flops take ``clk_core`` and become     ``signoff --early`` on release 1.1's
+     the top's stitcher, or fails the flow's               sinks of the nearest leaf; the top's         global placement with the spares added
+     unclocked-register check; a dont_touch                stitcher skips ``spare_*`` by name; only     (passed); ``scripts/check_spares.tcl``
+     spare flop stops the tree builder.                    the combinational spares and tie cells are   on the routed top, seen to fail on a
+                                                           dont_touch; all are FIXED.                   thinned copy
+L3   The plan's area baseline included the tile-  medium   Area goal 540,000 um2 of standard cells;     sign-off ``goals`` of ``ssim_top``
+     store SRAMs, and a power goal fixed before            the power goal is written from a sign-off
+     any estimate, on a workload that the                  power run of release 1.1's layout on
+     release changes, could block a correct                release 2.0's bench.
+     design.
+==== ============================================ ======== ============================================ ========================================

@@ -1,6 +1,6 @@
 name,figure,value
-ssim_part,bench_burst_cycles,12908
-ssim_part,bench_isolated_burst_cycles,13417
+ssim_part,bench_burst_cycles,12907
+ssim_part,bench_isolated_burst_cycles,13416
 ssim_part,cell_area_um2,341896
 ssim_part,core_area_um2,929562
 ssim_part,die_area_um2,946890
@@ -8,7 +8,7 @@ ssim_part,excepted_endpoints,0
 ssim_part,exceptions,3
 ssim_part,hold_slack_ns,0.027905
 ssim_part,period_ns,8.695
-ssim_part,power_mw,15.1366
+ssim_part,power_mw,15.0378
 ssim_part,setup_slack_ns,0.01215
 ssim_part,synth_cells,22404
 ssim_part,timed_endpoints,7508

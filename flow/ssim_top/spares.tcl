@@ -13,9 +13,13 @@
 # their nets are dont_touch, because a dont_touch flop stops the tree
 # builder.
 
+# The flow sources hooks inside a procedure, so the procedures below
+# share their state through global names
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set units [$block getDefUnits]
+set ::spare_block $block
+set ::spare_units $units
 
 # Cluster centres in um: the south region above the SRAMs, the gaps
 # beside them, and the spine between the partition columns
@@ -46,20 +50,20 @@ set tie_fanout        8
 
 # Only macros, blockages and cells already FIXED (taps, earlier spares)
 # block a spare; movable cells are legalized around the spares later.
-set blocked {}
+set ::spare_blocked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend ::spare_blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend ::spare_blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 proc spare_free {x0 y0 x1 y1} {
-  foreach box $::blocked {
+  foreach box $::spare_blocked {
     lassign $box bx0 by0 bx1 by1
     if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
       return 0
@@ -73,7 +77,7 @@ proc spare_free {x0 y0 x1 y1} {
 # searched outwards from the point
 proc spare_slot {x y width} {
   set best ""
-  foreach row [$::block getRows] {
+  foreach row [$::spare_block getRows] {
     set box [$row getBBox]
     if {$x < [$box xMin] || $x > [$box xMax]} continue
     set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
@@ -82,7 +86,7 @@ proc spare_slot {x y width} {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 942 "spares: no row spans x = [expr {$x / double($::units)}] um"
+    utl::error FLW 942 "spares: no row spans x = [expr {$x / double($::spare_units)}] um"
   }
   set row   [lindex $best 1]
   set box   [$row getBBox]
@@ -98,7 +102,7 @@ proc spare_slot {x y width} {
       }
     }
   }
-  utl::error FLW 940 "spares: no free run of [expr {$width / double($::units)}] um near ([expr {$x / double($::units)}], [expr {$y / double($::units)}])"
+  utl::error FLW 940 "spares: no free run of [expr {$width / double($::spare_units)}] um near ([expr {$x / double($::spare_units)}], [expr {$y / double($::spare_units)}])"
 }
 
 # Cells placed side by side from a slot, FIXED, and marked blocked
@@ -113,7 +117,7 @@ proc spare_row {cells x y} {
     $inst setLocation $x0 $y0
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
-    lappend ::blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend ::spare_blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     incr x0 [[$inst getMaster] getWidth]
   }
 }
