@@ -129,3 +129,14 @@ max    = 18000
 [[goal]]
 figure = "cell_area_um2"
 max    = 540000
+
+# Workload power with the partitions' own runs. The bound is release
+# 1.1's power on release 2.0's bench less a tenth of the top's own share:
+# 'signoff run signoff/ssim_top.toml --only power -D variant=beam_last'
+# on release 1.1's routed top (hashes as runs/layout_hashes.txt), at
+# commit c1cbae8 after the partition's sign-off there, gave 96.439 mW,
+# of which the four partitions 60.152 mW (15.038 each) and the top
+# 36.287 mW: 96.439 - 3.629 = 92.810 mW (runs/ssim_top_2_0.rst).
+[[goal]]
+figure = "power_mw"
+max    = 92.81
