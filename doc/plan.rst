@@ -144,8 +144,39 @@ SRAM output goes straight into a register, because the single-port macro's
 clock-to-output is 6.45 ns at the slow corner (the kit's Liberty,
 ``slow_1p08V_125C``).
 
-The lanes evaluate the polynomials in a fixed pipeline and stay in lock
-step. When both lanes' cells of a cycle go to one partition, the router
+The lanes stay in lock step. From release 2.0 on they compute the
+coordinate part of each sum as a running value, without a multiplier per
+cell. The tile store decodes GROUP once, for its read order, and hands each
+cell its tile, whether it is the first cell of a tile, of a row and of a
+group, the parity of lane 0's column, and log2 G. The registers of the
+coordinate terms step only on a cell that advances, and every tile starts
+from values formed by shifts of the coefficients, so a burst starts clean
+whatever the last one left. The split of the work is given in the
+following table.
+
+=================== ============================================ ==============================
+Unit                Holds                                        Steps
+=================== ============================================ ==============================
+``u_column_terms``  the column terms of both lanes: DELAY_COL    every cell: lane 1's column is
+                    and DELAY_COL2 times v and v squared, BEAM   lane 0's xor 1, so the terms
+                    and phase bases with their column            swap on an odd cell and step a
+                    coefficients times v, and the step between   column pair on an even one
+                    column pairs
+lane, row terms     DELAY_BASE with DELAY_ROW2 times u squared,  first cell of a row: by one
+                    DELAY_ROW2 times 2u + 1, and BEAM_ROW times  row inside a group, by G + 1
+                    u; lane 1 starts G rows below lane 0         rows at a group's start
+lane, stage 1       DELAY_HEIGHT and PHASEc_HEIGHT times H (the  every cell
+                    phases' low 16 bits), scaled amplitude
+lane, stage 2       delay, beam and phase sums, range checks,    every cell
+                    the cell for the router
+=================== ============================================ ==============================
+
+The lane's latency is two cycles from its input register, one less than
+in release 1.1, and its interface to the router is unchanged. The lanes'
+function is release 1.1's bit for bit: the front-end test
+(``tests/frontend``) compares every cell handed to the router with the
+model over GROUP 0 to 7, with stalls, idle cycles at tile switches and a
+core reset in mid-burst. When both lanes' cells of a cycle go to one partition, the router
 sends one and parks the other in a one-entry skid register, and the whole
 front end stalls for that cycle. The router's outputs are registered at the
 router and again beside each partition, because a route crosses up to 1 mm

@@ -40,3 +40,5 @@ release_1_1,ssim_top_beam_last,signoff,0.036,0.00,0.036,0,0,642448,07bf68e
 release_1_1_rebuild,ssim_part,signoff,0.012,0.00,0.028,0,0,341896,254cf32
 release_1_1_rebuild,ssim_top,signoff,0.050,0.00,0.036,0,0,642151,254cf32
 release_1_1_rebuild,ssim_top_beam_last,signoff,0.036,0.00,0.036,0,0,642448,254cf32
+ssim_top_2_0_place_first,ssim_top,place,-10.28,-1451.39,-0.16,,,,ad9e6ee
+ssim_part_2_0_signoff,ssim_part,signoff,0.012,0.00,0.028,0,0,341896,c1cbae8

@@ -42,12 +42,6 @@ export SDC_FILE          = $(TOP_FLOW)/ssim_top_flow.sdc
 export TOP_FLOW_DIR      = $(TOP_FLOW)
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 
-# Multipliers as radix-4 Booth trees, and carry chains by the default
-# Brent-Kung map rather than the flow's Kogge-Stone: the lanes' height
-# products and 32-bit sums then synthesize to 22,786 cells for the top
-# against 25,109 (commit 047dd1b's RTL)
-export SYNTH_OPERATIONS_ARGS = -booth
-
 # Blocks above this size keep their hierarchy, so that their cells carry
 # the block's name
 export SYNTH_MINIMUM_KEEP_SIZE = 400

@@ -25,10 +25,10 @@ set ::spare_units $units
 # beside them, and the spine between the partition columns
 set spare_centres {}
 foreach x {160 380 600 820 1040 1260 1480 1700 1920 2140 2360 2580 2800 3020 3240} {
-  lappend spare_centres [list $x 400]
+  lappend spare_centres [list $x 390]
 }
-foreach x {180 460 1560 1780 2880 3150} {
-  lappend spare_centres [list $x 120]
+foreach x {150 460 1560 1780 2880 3170} {
+  lappend spare_centres [list $x 130]
 }
 foreach y {615 800 985 1170 1355 1540 1725} {
   lappend spare_centres [list 1669 $y]
