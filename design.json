@@ -10,6 +10,7 @@
     "rtl/ssim_clock_gate.sv",
     "rtl/ssim_column_terms.sv",
     "rtl/ssim_echo_collector.sv",
+    "rtl/ssim_geometry_constants.sv",
     "rtl/ssim_geometry_lane.sv",
     "rtl/ssim_part.sv",
     "rtl/ssim_readout.sv",

@@ -25,6 +25,14 @@ module ssim_column_terms (
   input  logic [15:0] phase1_base,
   input  logic [15:0] phase1_col,
 
+  // Active constants
+  input  logic signed [16:0] col_negative,
+  input  logic signed [16:0] col2_negative,
+  input  logic signed [16:0] col_sum,
+  input  logic signed [16:0] beam_col_negative,
+  input  logic [15:0]        phase0_col_negative,
+  input  logic [15:0]        phase1_col_negative,
+
   // Column terms of the cells in the lanes' first stage
   output logic [31:0] lane0_delay,
   output logic [31:0] lane0_beam,
@@ -42,21 +50,19 @@ module ssim_column_terms (
 
   logic [31:0] col;
   logic [31:0] col2;
-  logic [31:0] col_negative;
-  logic [31:0] col2_negative;
+  logic [31:0] col_back;
+  logic [31:0] col2_back;
+  logic [31:0] col_pair;
   logic [31:0] beam_step;
-  logic [31:0] beam_step_negative;
-  logic [15:0] phase0_step_negative;
-  logic [15:0] phase1_step_negative;
+  logic [31:0] beam_step_back;
 
-  assign col                  = 32'(signed'(delay_col));
-  assign col2                 = 32'(signed'(delay_col2));
-  assign col_negative         = -col;
-  assign col2_negative        = -col2;
-  assign beam_step            = 32'(signed'(beam_col));
-  assign beam_step_negative   = -beam_step;
-  assign phase0_step_negative = -phase0_col;
-  assign phase1_step_negative = -phase1_col;
+  assign col            = 32'(signed'(delay_col));
+  assign col2           = 32'(signed'(delay_col2));
+  assign col_back       = 32'(col_negative);
+  assign col2_back      = 32'(col2_negative);
+  assign col_pair       = 32'(col_sum);
+  assign beam_step      = 32'(signed'(beam_col));
+  assign beam_step_back = 32'(beam_col_negative);
 
   // ============================================================
   // Row start values
@@ -73,20 +79,20 @@ module ssim_column_terms (
   always_comb begin
     case (cell_tile_col)
       2'd0: begin
-        start_linear      = col_negative << 6;
+        start_linear      = col_back << 6;
         start_square      = col2 << 12;
-        start_col2_linear = col2_negative << 6;
-        start_beam        = beam_step_negative << 6;
-        start_phase0      = phase0_step_negative << 6;
-        start_phase1      = phase1_step_negative << 6;
+        start_col2_linear = col2_back << 6;
+        start_beam        = beam_step_back << 6;
+        start_phase0      = phase0_col_negative << 6;
+        start_phase1      = phase1_col_negative << 6;
       end
       2'd1: begin
-        start_linear      = col_negative << 5;
+        start_linear      = col_back << 5;
         start_square      = col2 << 10;
-        start_col2_linear = col2_negative << 5;
-        start_beam        = beam_step_negative << 5;
-        start_phase0      = phase0_step_negative << 5;
-        start_phase1      = phase1_step_negative << 5;
+        start_col2_linear = col2_back << 5;
+        start_beam        = beam_step_back << 5;
+        start_phase0      = phase0_col_negative << 5;
+        start_phase1      = phase1_col_negative << 5;
       end
       2'd2: begin
         start_linear      = '0;
@@ -121,8 +127,7 @@ module ssim_column_terms (
   logic [31:0] delay_from1;
   logic [31:0] delay_pair;
   logic [31:0] delay_pair1;
-  logic [31:0] delay_start1;
-  logic [31:0] delay_start2;
+  logic [31:0] delay_start;
   logic [31:0] beam_from0;
   logic [31:0] beam_from1;
   logic [31:0] beam_pair;
@@ -145,9 +150,8 @@ module ssim_column_terms (
   assign delay_from0  = cell_row_start ? start_linear : lane1_delay;
   assign delay_from1  = cell_row_start ? start_linear : lane0_delay;
   assign delay_pair   = cell_row_start ? start_square : (pair_advance ? pair_step : '0);
-  assign delay_pair1  = cell_row_start ? col : (pair_advance ? col2 << 2 : '0);
-  assign delay_start1 = cell_row_start ? col2 : '0;
-  assign delay_start2 = cell_row_start ? start_col2_linear << 1 : '0;
+  assign delay_pair1  = cell_row_start ? col_pair : (pair_advance ? col2 << 2 : '0);
+  assign delay_start  = cell_row_start ? start_col2_linear << 1 : '0;
 
   // Beam
   assign beam_from0  = cell_row_start ? beam_base : lane1_beam;
@@ -205,7 +209,7 @@ module ssim_column_terms (
       lane1_phase1 <= '0;
     end else begin
       lane0_delay  <= delay_from0 + delay_pair;
-      lane1_delay  <= delay_from1 + delay_pair + delay_pair1 + delay_start1 + delay_start2;
+      lane1_delay  <= delay_from1 + delay_pair + delay_pair1 + delay_start;
       lane0_beam   <= beam_from0 + beam_pair;
       lane1_beam   <= beam_from1 + beam_pair + beam_start1;
       lane0_phase0 <= phase0_from0 + phase0_pair;

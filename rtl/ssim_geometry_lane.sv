@@ -19,7 +19,6 @@ module ssim_geometry_lane #(
   input  logic        in_tile_start,
   input  logic        in_row_start,
   input  logic        in_group_start,
-  input  logic [2:0]  group_shift,
 
   // Column terms of the cell in stage 1
   input  logic [31:0] column_delay,
@@ -35,6 +34,16 @@ module ssim_geometry_lane #(
   input  logic [15:0] phase0_height,
   input  logic [15:0] phase1_height,
   input  logic [3:0]  scale,
+
+  // Active constants
+  input  logic [2:0]         row_shift,
+  input  logic signed [16:0] row2_negative,
+  input  logic signed [20:0] row2_group,
+  input  logic signed [21:0] row2_group_negative,
+  input  logic signed [23:0] row2_square,
+  input  logic signed [24:0] row2_jump,
+  input  logic signed [19:0] beam_row_group,
+  input  logic signed [16:0] beam_row_negative,
 
   // Cell to the beam router
   output logic        out_valid,
@@ -52,21 +61,27 @@ module ssim_geometry_lane #(
 
   logic signed [15:0] height;
   logic [15:0]        amplitude;
-  logic signed [8:0]  delay_height_low;
-  logic signed [7:0]  delay_height_high;
   logic [31:0]        row2;
-  logic [31:0]        row2_negative;
+  logic [31:0]        row2_back;
+  logic [31:0]        group_step;
+  logic [31:0]        group_back;
+  logic [31:0]        square_step;
+  logic [31:0]        jump_step;
   logic [31:0]        row_step;
-  logic [31:0]        row_step_negative;
+  logic [31:0]        row_step_back;
+  logic [31:0]        beam_group_step;
 
-  assign height            = in_record[15:0];
-  assign amplitude         = in_record[31:16];
-  assign delay_height_low  = {1'b0, delay_height[7:0]};
-  assign delay_height_high = delay_height[15:8];
-  assign row2              = 32'(signed'(delay_row2));
-  assign row2_negative     = -row2;
-  assign row_step          = 32'(signed'(beam_row));
-  assign row_step_negative = -row_step;
+  assign height          = in_record[15:0];
+  assign amplitude       = in_record[31:16];
+  assign row2            = 32'(signed'(delay_row2));
+  assign row2_back       = 32'(row2_negative);
+  assign group_step      = 32'(row2_group);
+  assign group_back      = 32'(row2_group_negative);
+  assign square_step     = 32'(row2_square);
+  assign jump_step       = 32'(row2_jump);
+  assign row_step        = 32'(signed'(beam_row));
+  assign row_step_back   = 32'(beam_row_negative);
+  assign beam_group_step = 32'(beam_row_group);
 
   // ============================================================
   // Row terms
@@ -74,30 +89,35 @@ module ssim_geometry_lane #(
 
   // First row of the tile: -64, -32, 0 or 32
   logic [31:0] start_square;
-  logic [31:0] start_linear;
+  logic [31:0] start_difference;
+  logic [31:0] start_group;
   logic [31:0] start_beam;
 
   always_comb begin
     case (in_tile_row)
       2'd0: begin
-        start_square = row2 << 12;
-        start_linear = row2_negative << 6;
-        start_beam   = row_step_negative << 6;
+        start_square     = row2 << 12;
+        start_difference = row2_back << 7;
+        start_group      = group_back << 6;
+        start_beam       = row_step_back << 6;
       end
       2'd1: begin
-        start_square = row2 << 10;
-        start_linear = row2_negative << 5;
-        start_beam   = row_step_negative << 5;
+        start_square     = row2 << 10;
+        start_difference = row2_back << 6;
+        start_group      = group_back << 5;
+        start_beam       = row_step_back << 5;
       end
       2'd2: begin
-        start_square = '0;
-        start_linear = '0;
-        start_beam   = '0;
+        start_square     = '0;
+        start_difference = '0;
+        start_group      = '0;
+        start_beam       = '0;
       end
       default: begin
-        start_square = row2 << 10;
-        start_linear = row2 << 5;
-        start_beam   = row_step << 5;
+        start_square     = row2 << 10;
+        start_difference = row2 << 6;
+        start_group      = group_step << 5;
+        start_beam       = row_step << 5;
       end
     endcase
   end
@@ -115,7 +135,6 @@ module ssim_geometry_lane #(
   logic [31:0] delay_difference;
   logic [31:0] delay_group;
   logic [31:0] delay_square;
-  logic [31:0] delay_jump;
   logic [31:0] difference_from;
   logic [31:0] difference_step;
   logic [31:0] difference_group;
@@ -129,20 +148,19 @@ module ssim_geometry_lane #(
   // Delay: R2 * u * u plus the delay base
   assign delay_from       = in_tile_start ? delay_base : row_delay;
   assign delay_difference = in_tile_start ? start_square : row_difference;
-  assign delay_group      = in_tile_start ? (GROUP_OFFSET ? start_linear << (group_shift + 3'd1) : '0)
-                                          : (row_jump ? row_difference << group_shift : '0);
-  assign delay_square     = row_extend ? row2 << (2 * group_shift) : '0;
-  assign delay_jump       = row_jump ? row2 << group_shift : '0;
+  assign delay_group      = in_tile_start ? (GROUP_OFFSET ? start_group : '0)
+                                          : (row_jump ? row_difference << row_shift : '0);
+  assign delay_square     = !row_extend ? '0 : (in_tile_start ? square_step : jump_step);
 
   // Difference to the next row: R2 * (2u + 1)
-  assign difference_from  = in_tile_start ? start_linear << 1 : row_difference;
+  assign difference_from  = in_tile_start ? start_difference : row_difference;
   assign difference_step  = in_tile_start ? row2 : row2 << 1;
-  assign difference_group = row_extend ? row2 << (group_shift + 3'd1) : '0;
+  assign difference_group = row_extend ? group_step : '0;
 
   // Beam: BEAM_ROW * u
   assign beam_from  = in_tile_start ? start_beam : row_beam;
   assign beam_step  = in_tile_start ? '0 : row_step;
-  assign beam_group = row_extend ? row_step << group_shift : '0;
+  assign beam_group = row_extend ? beam_group_step : '0;
 
   ssim_clock_gate u_row_gate (
     .clk         (clk),
@@ -158,7 +176,7 @@ module ssim_geometry_lane #(
       row_difference <= '0;
       row_beam       <= '0;
     end else begin
-      row_delay      <= delay_from + delay_difference + delay_group + delay_square + delay_jump;
+      row_delay      <= delay_from + delay_difference + delay_group + delay_square;
       row_difference <= difference_from + difference_step + difference_group;
       row_beam       <= beam_from + beam_step + beam_group;
     end
@@ -168,28 +186,19 @@ module ssim_geometry_lane #(
   // Stage 1: height products
   // ============================================================
 
-  logic signed [23:0] height_product_low;
-  logic signed [23:0] height_product_high;
-  logic [15:0]        phase0_low_product;
-  logic [15:0]        phase1_low_product;
-  logic [7:0]         phase0_high_product;
-  logic [7:0]         phase1_high_product;
+  logic [31:0] height_product;
+  logic [15:0] phase0_product;
+  logic [15:0] phase1_product;
 
   // Phases wrap modulo 2^16: only the low 16 bits of each product count
-  assign height_product_low  = height * delay_height_low;
-  assign height_product_high = height * delay_height_high;
-  assign phase0_low_product  = 16'(in_record[15:0] * phase0_height[7:0]);
-  assign phase1_low_product  = 16'(in_record[15:0] * phase1_height[7:0]);
-  assign phase0_high_product = in_record[7:0] * phase0_height[15:8];
-  assign phase1_high_product = in_record[7:0] * phase1_height[15:8];
+  assign height_product = 32'(height * signed'(delay_height));
+  assign phase0_product = 16'(in_record[15:0] * phase0_height);
+  assign phase1_product = 16'(in_record[15:0] * phase1_height);
 
   logic               s1_valid;
-  logic signed [23:0] s1_height_product_low;
-  logic signed [23:0] s1_height_product_high;
-  logic [15:0]        s1_phase0_low_product;
-  logic [15:0]        s1_phase1_low_product;
-  logic [7:0]         s1_phase0_high_product;
-  logic [7:0]         s1_phase1_high_product;
+  logic [31:0]        s1_height_product;
+  logic [15:0]        s1_phase0_product;
+  logic [15:0]        s1_phase1_product;
   logic [15:0]        s1_amplitude;
   logic               s1_clock;
 
@@ -211,21 +220,15 @@ module ssim_geometry_lane #(
 
   always_ff @(posedge s1_clock or negedge rst_n) begin
     if (!rst_n) begin
-      s1_height_product_low  <= '0;
-      s1_height_product_high <= '0;
-      s1_phase0_low_product  <= '0;
-      s1_phase1_low_product  <= '0;
-      s1_phase0_high_product <= '0;
-      s1_phase1_high_product <= '0;
-      s1_amplitude           <= '0;
+      s1_height_product <= '0;
+      s1_phase0_product <= '0;
+      s1_phase1_product <= '0;
+      s1_amplitude      <= '0;
     end else begin
-      s1_height_product_low  <= height_product_low;
-      s1_height_product_high <= height_product_high;
-      s1_phase0_low_product  <= phase0_low_product;
-      s1_phase1_low_product  <= phase1_low_product;
-      s1_phase0_high_product <= phase0_high_product;
-      s1_phase1_high_product <= phase1_high_product;
-      s1_amplitude           <= amplitude >> scale;
+      s1_height_product <= height_product;
+      s1_phase0_product <= phase0_product;
+      s1_phase1_product <= phase1_product;
+      s1_amplitude      <= amplitude >> scale;
     end
   end
 
@@ -244,11 +247,10 @@ module ssim_geometry_lane #(
   logic        beam_in_range;
   logic        out_clock;
 
-  assign delay          = column_delay + row_delay
-                          + 32'(s1_height_product_low) + (32'(s1_height_product_high) << 8);
+  assign delay          = column_delay + row_delay + s1_height_product;
   assign beam_sum       = column_beam + row_beam;
-  assign phase0         = column_phase0 + s1_phase0_low_product + {s1_phase0_high_product, 8'd0};
-  assign phase1         = column_phase1 + s1_phase1_low_product + {s1_phase1_high_product, 8'd0};
+  assign phase0         = column_phase0 + s1_phase0_product;
+  assign phase1         = column_phase1 + s1_phase1_product;
   assign delay_in_range = (delay[31:16] == 16'd0);
   assign beam_in_range  = (beam_sum[31:15] == 17'd0);
 

@@ -44,7 +44,23 @@ module ssim_reg_file (
   output logic [15:0] phase0_height,
   output logic [15:0] phase1_base,
   output logic [15:0] phase1_col,
-  output logic [15:0] phase1_height
+  output logic [15:0] phase1_height,
+
+  // Active constants of the geometry lanes
+  output logic [2:0]         row_shift,
+  output logic signed [16:0] row2_negative,
+  output logic signed [20:0] row2_group,
+  output logic signed [21:0] row2_group_negative,
+  output logic signed [23:0] row2_square,
+  output logic signed [24:0] row2_jump,
+  output logic signed [19:0] beam_row_group,
+  output logic signed [16:0] beam_row_negative,
+  output logic signed [16:0] col_negative,
+  output logic signed [16:0] col2_negative,
+  output logic signed [16:0] col_sum,
+  output logic signed [16:0] beam_col_negative,
+  output logic [15:0]        phase0_col_negative,
+  output logic [15:0]        phase1_col_negative
 );
 
   // ============================================================
@@ -283,6 +299,91 @@ module ssim_reg_file (
           phase1_base,
           phase1_col,
           phase1_height} = active;
+
+  // ============================================================
+  // Active constants
+  // ============================================================
+
+  // The lanes' shifted and negated settings load with the settings, so
+  // that no adder or shifter lies between a setting and the lanes' sums.
+  localparam int CONSTANTS_WIDTH = 3 + 17 + 21 + 22 + 24 + 25 + 20 + 17 + 4 * 17 + 2 * 16;
+
+  logic [2:0]         written_row_shift;
+  logic signed [16:0] written_row2_negative;
+  logic signed [20:0] written_row2_group;
+  logic signed [21:0] written_row2_group_negative;
+  logic signed [23:0] written_row2_square;
+  logic signed [24:0] written_row2_jump;
+  logic signed [19:0] written_beam_row_group;
+  logic signed [16:0] written_beam_row_negative;
+  logic signed [16:0] written_col_negative;
+  logic signed [16:0] written_col2_negative;
+  logic signed [16:0] written_col_sum;
+  logic signed [16:0] written_beam_col_negative;
+  logic [15:0]        written_phase0_col_negative;
+  logic [15:0]        written_phase1_col_negative;
+  logic [CONSTANTS_WIDTH-1:0] active_constants;
+
+  ssim_geometry_constants u_constants (
+    .group               (written_config[2:0]),
+    .delay_col           (written_delay_col),
+    .delay_col2          (written_delay_col2),
+    .delay_row2          (written_delay_row2),
+    .beam_row            (written_beam_row),
+    .beam_col            (written_beam_col),
+    .phase0_col          (written_phase0_col),
+    .phase1_col          (written_phase1_col),
+    .row_shift           (written_row_shift),
+    .row2_negative       (written_row2_negative),
+    .row2_group          (written_row2_group),
+    .row2_group_negative (written_row2_group_negative),
+    .row2_square         (written_row2_square),
+    .row2_jump           (written_row2_jump),
+    .beam_row_group      (written_beam_row_group),
+    .beam_row_negative   (written_beam_row_negative),
+    .col_negative        (written_col_negative),
+    .col2_negative       (written_col2_negative),
+    .col_sum             (written_col_sum),
+    .beam_col_negative   (written_beam_col_negative),
+    .phase0_col_negative (written_phase0_col_negative),
+    .phase1_col_negative (written_phase1_col_negative)
+  );
+
+  always_ff @(posedge active_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      active_constants <= '0;
+    end else begin
+      active_constants <= {written_row_shift,
+                           written_row2_negative,
+                           written_row2_group,
+                           written_row2_group_negative,
+                           written_row2_square,
+                           written_row2_jump,
+                           written_beam_row_group,
+                           written_beam_row_negative,
+                           written_col_negative,
+                           written_col2_negative,
+                           written_col_sum,
+                           written_beam_col_negative,
+                           written_phase0_col_negative,
+                           written_phase1_col_negative};
+    end
+  end
+
+  assign {row_shift,
+          row2_negative,
+          row2_group,
+          row2_group_negative,
+          row2_square,
+          row2_jump,
+          beam_row_group,
+          beam_row_negative,
+          col_negative,
+          col2_negative,
+          col_sum,
+          beam_col_negative,
+          phase0_col_negative,
+          phase1_col_negative} = active_constants;
 
   // ============================================================
   // Start request

@@ -34,8 +34,7 @@ module ssim_tile_store (
   output logic        cell_tile_start,
   output logic        cell_row_start,
   output logic        cell_group_start,
-  output logic        cell_odd,
-  output logic [2:0]  group_shift
+  output logic        cell_odd
 );
 
   // ============================================================
@@ -215,26 +214,11 @@ module ssim_tile_store (
 
   always_comb begin
     case (group)
-      3'd0: begin
-        low_mask    = 10'h01f;
-        group_shift = 3'd0;
-      end
-      3'd1: begin
-        low_mask    = 10'h03f;
-        group_shift = 3'd1;
-      end
-      3'd2: begin
-        low_mask    = 10'h07f;
-        group_shift = 3'd2;
-      end
-      3'd3: begin
-        low_mask    = 10'h0ff;
-        group_shift = 3'd3;
-      end
-      default: begin
-        low_mask    = 10'h1ff;
-        group_shift = 3'd4;
-      end
+      3'd0:    low_mask = 10'h01f;
+      3'd1:    low_mask = 10'h03f;
+      3'd2:    low_mask = 10'h07f;
+      3'd3:    low_mask = 10'h0ff;
+      default: low_mask = 10'h1ff;
     endcase
   end
 

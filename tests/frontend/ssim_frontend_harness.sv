@@ -81,7 +81,47 @@ module ssim_frontend_harness (
   logic        cell_row_start;
   logic        cell_group_start;
   logic        cell_odd;
-  logic [2:0]  group_shift;
+  logic [2:0]         row_shift;
+  logic signed [16:0] row2_negative;
+  logic signed [20:0] row2_group;
+  logic signed [21:0] row2_group_negative;
+  logic signed [23:0] row2_square;
+  logic signed [24:0] row2_jump;
+  logic signed [19:0] beam_row_group;
+  logic signed [16:0] beam_row_negative;
+  logic signed [16:0] col_negative;
+  logic signed [16:0] col2_negative;
+  logic signed [16:0] col_sum;
+  logic signed [16:0] beam_col_negative;
+  logic [15:0]        phase0_col_negative;
+  logic [15:0]        phase1_col_negative;
+
+  // The top loads these with the settings. The testbench holds its
+  // settings for a burst, so here they follow them directly.
+  ssim_geometry_constants u_constants (
+    .group               (group),
+    .delay_col           (delay_col),
+    .delay_col2          (delay_col2),
+    .delay_row2          (delay_row2),
+    .beam_row            (beam_row),
+    .beam_col            (beam_col),
+    .phase0_col          (phase0_col),
+    .phase1_col          (phase1_col),
+    .row_shift           (row_shift),
+    .row2_negative       (row2_negative),
+    .row2_group          (row2_group),
+    .row2_group_negative (row2_group_negative),
+    .row2_square         (row2_square),
+    .row2_jump           (row2_jump),
+    .beam_row_group      (beam_row_group),
+    .beam_row_negative   (beam_row_negative),
+    .col_negative        (col_negative),
+    .col2_negative       (col2_negative),
+    .col_sum             (col_sum),
+    .beam_col_negative   (beam_col_negative),
+    .phase0_col_negative (phase0_col_negative),
+    .phase1_col_negative (phase1_col_negative)
+  );
 
   // The instances below copy the top's line for line. The test compares
   // them with ssim_top.sv before it simulates.
@@ -108,103 +148,122 @@ module ssim_frontend_harness (
     .cell_tile_start  (cell_tile_start),
     .cell_row_start   (cell_row_start),
     .cell_group_start (cell_group_start),
-    .cell_odd         (cell_odd),
-    .group_shift      (group_shift)
+    .cell_odd         (cell_odd)
   );
 
   ssim_column_terms u_column_terms (
-    .clk            (clk_core),
-    .rst_n          (core_rst_n),
-    .test_enable    (scan_en),
-    .stall          (stall),
-    .cell_valid     (lane_in_valid[0]),
-    .cell_tile_col  (cell_tile[1:0]),
-    .cell_row_start (cell_row_start),
-    .cell_odd       (cell_odd),
-    .delay_col      (delay_col),
-    .delay_col2     (delay_col2),
-    .beam_base      (beam_base),
-    .beam_col       (beam_col),
-    .phase0_base    (phase0_base),
-    .phase0_col     (phase0_col),
-    .phase1_base    (phase1_base),
-    .phase1_col     (phase1_col),
-    .lane0_delay    (column_delay[0]),
-    .lane0_beam     (column_beam[0]),
-    .lane0_phase0   (column_phase0[0]),
-    .lane0_phase1   (column_phase1[0]),
-    .lane1_delay    (column_delay[1]),
-    .lane1_beam     (column_beam[1]),
-    .lane1_phase0   (column_phase0[1]),
-    .lane1_phase1   (column_phase1[1])
+    .clk                 (clk_core),
+    .rst_n               (core_rst_n),
+    .test_enable         (scan_en),
+    .stall               (stall),
+    .cell_valid          (lane_in_valid[0]),
+    .cell_tile_col       (cell_tile[1:0]),
+    .cell_row_start      (cell_row_start),
+    .cell_odd            (cell_odd),
+    .delay_col           (delay_col),
+    .delay_col2          (delay_col2),
+    .beam_base           (beam_base),
+    .beam_col            (beam_col),
+    .phase0_base         (phase0_base),
+    .phase0_col          (phase0_col),
+    .phase1_base         (phase1_base),
+    .phase1_col          (phase1_col),
+    .col_negative        (col_negative),
+    .col2_negative       (col2_negative),
+    .col_sum             (col_sum),
+    .beam_col_negative   (beam_col_negative),
+    .phase0_col_negative (phase0_col_negative),
+    .phase1_col_negative (phase1_col_negative),
+    .lane0_delay         (column_delay[0]),
+    .lane0_beam          (column_beam[0]),
+    .lane0_phase0        (column_phase0[0]),
+    .lane0_phase1        (column_phase1[0]),
+    .lane1_delay         (column_delay[1]),
+    .lane1_beam          (column_beam[1]),
+    .lane1_phase0        (column_phase0[1]),
+    .lane1_phase1        (column_phase1[1])
   );
 
   ssim_geometry_lane #(
     .GROUP_OFFSET (1'b0)
   ) u_lane0 (
-    .clk            (clk_core),
-    .rst_n          (core_rst_n),
-    .test_enable    (scan_en),
-    .stall          (stall),
-    .in_valid       (lane_in_valid[0]),
-    .in_record      (lane_in_record[0]),
-    .in_tile_row    (cell_tile[3:2]),
-    .in_tile_start  (cell_tile_start),
-    .in_row_start   (cell_row_start),
-    .in_group_start (cell_group_start),
-    .group_shift    (group_shift),
-    .column_delay   (column_delay[0]),
-    .column_beam    (column_beam[0]),
-    .column_phase0  (column_phase0[0]),
-    .column_phase1  (column_phase1[0]),
-    .delay_base     (delay_base),
-    .delay_row2     (delay_row2),
-    .delay_height   (delay_height),
-    .beam_row       (beam_row),
-    .phase0_height  (phase0_height),
-    .phase1_height  (phase1_height),
-    .scale          (scale),
-    .out_valid      (lane_out_valid[0]),
-    .out_beam       (lane_out_beam[0]),
-    .out_bin        (lane_out_bin[0]),
-    .out_index0     (lane_out_index0[0]),
-    .out_index1     (lane_out_index1[0]),
-    .out_amplitude  (lane_out_amplitude[0]),
-    .busy           (lane_busy[0])
+    .clk                 (clk_core),
+    .rst_n               (core_rst_n),
+    .test_enable         (scan_en),
+    .stall               (stall),
+    .in_valid            (lane_in_valid[0]),
+    .in_record           (lane_in_record[0]),
+    .in_tile_row         (cell_tile[3:2]),
+    .in_tile_start       (cell_tile_start),
+    .in_row_start        (cell_row_start),
+    .in_group_start      (cell_group_start),
+    .column_delay        (column_delay[0]),
+    .column_beam         (column_beam[0]),
+    .column_phase0       (column_phase0[0]),
+    .column_phase1       (column_phase1[0]),
+    .delay_base          (delay_base),
+    .delay_row2          (delay_row2),
+    .delay_height        (delay_height),
+    .beam_row            (beam_row),
+    .phase0_height       (phase0_height),
+    .phase1_height       (phase1_height),
+    .scale               (scale),
+    .row_shift           (row_shift),
+    .row2_negative       (row2_negative),
+    .row2_group          (row2_group),
+    .row2_group_negative (row2_group_negative),
+    .row2_square         (row2_square),
+    .row2_jump           (row2_jump),
+    .beam_row_group      (beam_row_group),
+    .beam_row_negative   (beam_row_negative),
+    .out_valid           (lane_out_valid[0]),
+    .out_beam            (lane_out_beam[0]),
+    .out_bin             (lane_out_bin[0]),
+    .out_index0          (lane_out_index0[0]),
+    .out_index1          (lane_out_index1[0]),
+    .out_amplitude       (lane_out_amplitude[0]),
+    .busy                (lane_busy[0])
   );
 
   ssim_geometry_lane #(
     .GROUP_OFFSET (1'b1)
   ) u_lane1 (
-    .clk            (clk_core),
-    .rst_n          (core_rst_n),
-    .test_enable    (scan_en),
-    .stall          (stall),
-    .in_valid       (lane_in_valid[1]),
-    .in_record      (lane_in_record[1]),
-    .in_tile_row    (cell_tile[3:2]),
-    .in_tile_start  (cell_tile_start),
-    .in_row_start   (cell_row_start),
-    .in_group_start (cell_group_start),
-    .group_shift    (group_shift),
-    .column_delay   (column_delay[1]),
-    .column_beam    (column_beam[1]),
-    .column_phase0  (column_phase0[1]),
-    .column_phase1  (column_phase1[1]),
-    .delay_base     (delay_base),
-    .delay_row2     (delay_row2),
-    .delay_height   (delay_height),
-    .beam_row       (beam_row),
-    .phase0_height  (phase0_height),
-    .phase1_height  (phase1_height),
-    .scale          (scale),
-    .out_valid      (lane_out_valid[1]),
-    .out_beam       (lane_out_beam[1]),
-    .out_bin        (lane_out_bin[1]),
-    .out_index0     (lane_out_index0[1]),
-    .out_index1     (lane_out_index1[1]),
-    .out_amplitude  (lane_out_amplitude[1]),
-    .busy           (lane_busy[1])
+    .clk                 (clk_core),
+    .rst_n               (core_rst_n),
+    .test_enable         (scan_en),
+    .stall               (stall),
+    .in_valid            (lane_in_valid[1]),
+    .in_record           (lane_in_record[1]),
+    .in_tile_row         (cell_tile[3:2]),
+    .in_tile_start       (cell_tile_start),
+    .in_row_start        (cell_row_start),
+    .in_group_start      (cell_group_start),
+    .column_delay        (column_delay[1]),
+    .column_beam         (column_beam[1]),
+    .column_phase0       (column_phase0[1]),
+    .column_phase1       (column_phase1[1]),
+    .delay_base          (delay_base),
+    .delay_row2          (delay_row2),
+    .delay_height        (delay_height),
+    .beam_row            (beam_row),
+    .phase0_height       (phase0_height),
+    .phase1_height       (phase1_height),
+    .scale               (scale),
+    .row_shift           (row_shift),
+    .row2_negative       (row2_negative),
+    .row2_group          (row2_group),
+    .row2_group_negative (row2_group_negative),
+    .row2_square         (row2_square),
+    .row2_jump           (row2_jump),
+    .beam_row_group      (beam_row_group),
+    .beam_row_negative   (beam_row_negative),
+    .out_valid           (lane_out_valid[1]),
+    .out_beam            (lane_out_beam[1]),
+    .out_bin             (lane_out_bin[1]),
+    .out_index0          (lane_out_index0[1]),
+    .out_index1          (lane_out_index1[1]),
+    .out_amplitude       (lane_out_amplitude[1]),
+    .busy                (lane_busy[1])
   );
 
   // ============================================================
