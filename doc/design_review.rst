@@ -242,10 +242,11 @@ ID   Failing case                                 Severity Fix                  
 ==== ============================================ ======== ============================================ ========================================
 L1   The bench's cases ran only GROUP 0, 2 and 3  high     The tile store decodes GROUP once and hands  ``make test-frontend`` (CI and release
      with real coordinate settings, so a lane              each cell its tile and whether it starts a   run): every cell handed to the router
-     wrong only at G = 2 between groups, at                tile, a row or a group, and log2 G; the      against the model over GROUP 0 to 7,
-     G = 16 or at GROUP 5 to 7 would pass it.              lanes step on these markers only. The cases  seen to fail on a lane whose step
-                                                           are regenerated with bursts at GROUP 1       between groups is one shift too long;
-                                                           (``range``), 4 and 5 (``saturate``).         locked bench on the new cases; mutants
+     wrong only at G = 2 between groups, at                tile, a row or a group; the lanes step on    against the model over GROUP 0 to 7,
+     G = 16 or at GROUP 5 to 7 would pass it.              these markers only, with log2 G loaded by    seen to fail on a lane whose step
+                                                           the register file with the settings. The     between groups is one shift too long
+                                                           cases are regenerated with bursts at GROUP   (``runs/ssim_top_2_0_place_second.rst``);
+                                                           1 (``range``), 4 and 5 (``saturate``).       locked bench on the new cases; mutants
 L2   A spare scan flop with its clock tied stops  high     Spare flops take ``clk_core`` and become     ``signoff --early`` on release 1.1's
      the top's stitcher, or fails the flow's               sinks of the nearest leaf; the top's         global placement with the spares added
      unclocked-register check; a dont_touch                stitcher skips ``spare_*`` by name; only     (passed); ``scripts/check_spares.tcl``

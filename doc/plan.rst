@@ -148,7 +148,11 @@ The lanes stay in lock step. From release 2.0 on they compute the
 coordinate part of each sum as a running value, without a multiplier per
 cell. The tile store decodes GROUP once, for its read order, and hands each
 cell its tile, whether it is the first cell of a tile, of a row and of a
-group, the parity of lane 0's column, and log2 G. The registers of the
+group, and the parity of lane 0's column. The register file loads, with
+the active settings, the constants that the lanes form from them (log2 G,
+DELAY_ROW2 times 2G, G squared and G (G + 1), BEAM_ROW times G, and the
+negated coefficients), so that no shifter, decoder or negation lies
+between a setting and a lane's sum. The registers of the
 coordinate terms step only on a cell that advances, and every tile starts
 from values formed by shifts of the coefficients, so a burst starts clean
 whatever the last one left. The split of the work is given in the
@@ -167,8 +171,9 @@ lane, row terms     DELAY_BASE with DELAY_ROW2 times u squared,  first cell of a
                     u; lane 1 starts G rows below lane 0         rows at a group's start
 lane, stage 1       DELAY_HEIGHT and PHASEc_HEIGHT times H (the  every cell
                     phases' low 16 bits), scaled amplitude
-lane, stage 2       delay, beam and phase sums, range checks,    every cell
-                    the cell for the router
+lane, stage 2       delay, beam and phase sums, range checks     every cell
+                    from the operands and the carry into the
+                    field, the cell for the router
 =================== ============================================ ==============================
 
 The lane's latency is two cycles from its input register, one less than

@@ -243,16 +243,33 @@ module ssim_geometry_lane #(
   logic [15:0] phase0;
   logic [15:0] phase1;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0] delay_half;
+  logic [31:0] delay_carry;
+  logic        delay_carry16;
+  logic        beam_carry15;
   logic        delay_in_range;
   logic        beam_in_range;
   logic        out_clock;
 
-  assign delay          = column_delay + row_delay + s1_height_product;
-  assign beam_sum       = column_beam + row_beam;
-  assign phase0         = column_phase0 + s1_phase0_product;
-  assign phase1         = column_phase1 + s1_phase1_product;
-  assign delay_in_range = (delay[31:16] == 16'd0);
-  assign beam_in_range  = (beam_sum[31:15] == 17'd0);
+  assign delay_half  = column_delay ^ row_delay ^ s1_height_product;
+  assign delay_carry = ((column_delay & row_delay) | (column_delay & s1_height_product)
+                        | (row_delay & s1_height_product)) << 1;
+  assign delay       = delay_half + delay_carry;
+  assign beam_sum    = column_beam + row_beam;
+  assign phase0      = column_phase0 + s1_phase0_product;
+  assign phase1      = column_phase1 + s1_phase1_product;
+
+  // Range checks
+  // The upper bits of a + b are zero exactly when, bit by bit, a ^ b
+  // equals (a | b) shifted up by one with the carry from the low bits
+  // shifted in. The checks then wait only for the carry into the field,
+  // not for the upper bits' carry chain.
+  assign delay_carry16  = delay[16] ^ delay_half[16] ^ delay_carry[16];
+  assign beam_carry15   = beam_sum[15] ^ column_beam[15] ^ row_beam[15];
+  assign delay_in_range = ((delay_half[31:16] ^ delay_carry[31:16])
+                           == {delay_half[30:16] | delay_carry[30:16], delay_carry16});
+  assign beam_in_range  = ((column_beam[31:15] ^ row_beam[31:15])
+                           == {column_beam[30:15] | row_beam[30:15], beam_carry15});
 
   ssim_clock_gate u_output_gate (
     .clk         (clk),

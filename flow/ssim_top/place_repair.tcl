@@ -15,7 +15,11 @@ repair_design_helper
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Setup
+source $::env(TOP_FLOW_DIR)/buffer_chains.tcl
 repair_timing_helper -setup
+remove_rebuffer_chains
+repair_timing_helper -setup
+remove_rebuffer_chains
 
 # Legalisation
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
