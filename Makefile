@@ -276,8 +276,8 @@ rebuild-release:
 # ------------------------------------------------------------
 # GDS, LEF with antenna data, Liberty by corner, netlists, SPEF by corner
 # and the SDC of both modes from each level's signed-off database, into
-# build/handoff. make handoff builds release 1.1 (the top's beam_last
-# variant); TOP_VARIANT=eco gives release 1.0's top in its own folder.
+# build/handoff. The top's views come from its ECO stage's output
+# (TOP_VARIANT=eco).
 HANDOFF       := $(BUILD)/handoff
 HANDOFF_TOOLS := scripts/handoff.sh scripts/handoff_views.tcl scripts/handoff_lef.py scripts/handoff_lib.py \
                  scripts/handoff_antenna.py scripts/check_handoff.sh scripts/check_lef_gds.py \

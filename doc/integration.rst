@@ -423,7 +423,50 @@ fast   0.771, 0.778; 0.939, 0.992 0.755, 0.763; 0.924, 0.977 -0.015 to -0.016
 Flat timing of both layouts with extraction at both levels, which covers
 the difference, passed (``runs/flat_timing_third.rst``).
 
-11. Open items
+11. Release 2.0
+===============
+
+Release 2.0 keeps release 1.1's function, register map, outline, pins
+and pin order, supply grid, partitions and SRAM placement (sign-off's
+``frozen`` check against an extract of release 1.1's routed DEF), and
+re-implements the top's standard cells from synthesis with lean geometry
+lanes and 28 clusters of spare cells. Its views are written by ``make
+handoff`` into ``build/handoff/ssim_top/``. The partition and its views
+are unchanged. Against release 1.1 the chip must redo the following.
+
+* Scan patterns. The top's three ``clk_core`` chains are restitched, so
+  their lengths and contents change (table below), and the patterns must
+  be generated again from 2.0's netlist. The partitions' chains and chain
+  11 keep their lengths.
+* Antenna check. The gates behind the top's input pins changed, so the
+  chip's antenna check must read 2.0's LEF, which carries the new
+  figures.
+* Timing. The Liberty models of the top are new; the port budgets of
+  section 6 stand, and the chip is timed again with 2.0's models.
+
+The chain lengths of release 2.0, as ``scripts/scan_flush.sh`` traced
+and flushed them on the ECO's output (commit in ``README.md``), are
+given in the following table.
+
+========== ========== ========== ========== ==========
+Chains     Clock      1.0        1.1        2.0
+========== ========== ========== ========== ==========
+0 to 7     clk_core   694        694        694
+8          clk_core   1,210      1,211      1,202
+9          clk_core   1,210      1,212      1,203
+10         clk_core   1,210      1,210      1,203
+11         clk_reg    85         85         85
+========== ========== ========== ========== ==========
+
+The 28 spare clusters lie in two rows across the south region (y = 130
+and 390 um) and up the spine (x = 1,669 um). Each holds two NAND2, two
+NOR2, two inverters, a MUX2, an AOI21, an OAI21, a buffer and one scan
+flop (``sg13g2_sdfrbpq_1``) with inputs tied and outputs open, and every
+standard cell of the top lies within 200 um of one. The spare flops take
+``clk_core`` from the nearest leaf of the tree and are on no scan chain.
+The partition has no spares.
+
+12. Open items
 ==============
 
 The following items remain open for the chip.

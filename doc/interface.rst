@@ -446,20 +446,23 @@ Transform component beyond 16 bits                    Saturated; ``ERRORS.SATURA
 With ``test_mode`` high every reset synchronizer output follows its reset
 pin, and every clock gate is open while ``scan_en`` is high. Scan shift
 runs both clocks at 25 MHz with ``scan_en`` and ``test_mode`` high. Chains
-are stitched in the layout. Their lengths in the signed-off netlists, as
+are stitched in the layout. Their lengths in the netlists, as
 ``scripts/scan_flush.sh`` traces and flushes them, are given below for
-both releases (``runs/release_1_0.rst``, ``runs/release_1_1.rst``).
-Release 1.1 adds its three new flip-flops to chains 8 and 9.
+each release (``runs/release_1_0.rst``, ``runs/release_1_1.rst``, and
+for release 2.0 the ECO's output named in ``README.md``). Release 1.1
+adds its three new flip-flops to chains 8 and 9. Release 2.0 restitches
+the top's ``clk_core`` chains, and its 28 spare flip-flops are on no
+chain.
 
-================= ================================ ========== ==========
-Chains            Flip-flops                       1.0        1.1
-================= ================================ ========== ==========
-0 to 7            partitions, two chains each      694        694
-8                 top, ``clk_core``                1,210      1,211
-9                 top, ``clk_core``                1,210      1,212
-10                top, ``clk_core``                1,210      1,210
-11                top, ``clk_reg``                 85         85
-================= ================================ ========== ==========
+================= ================================ ========== ========== ==========
+Chains            Flip-flops                       1.0        1.1        2.0
+================= ================================ ========== ========== ==========
+0 to 7            partitions, two chains each      694        694        694
+8                 top, ``clk_core``                1,210      1,211      1,202
+9                 top, ``clk_core``                1,210      1,212      1,203
+10                top, ``clk_core``                1,210      1,210      1,203
+11                top, ``clk_reg``                 85         85         85
+================= ================================ ========== ========== ==========
 
 9. Timing at the ports
 ======================

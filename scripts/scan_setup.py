@@ -546,6 +546,9 @@ class Design:
         return len(module.bits("scan_in")) if "scan_in" in module.ranges else 0
 
 
+SPARE = re.compile(r"\\?spare_")
+
+
 def check_coverage(design, module_name, chains):
     """Every scan flop and every sub-chain sits on exactly one chain."""
     problems = []
@@ -557,7 +560,9 @@ def check_coverage(design, module_name, chains):
             placed[flop] = placed.get(flop, 0) + 1
         for block in blocks:
             used[block] = used.get(block, 0) + 1
-    flops = design.scan_flops(module_name)
+    # Spare flops stay off the chains: the stitcher skips spare_* by name,
+    # so that a later metal-only change can use them.
+    flops = [flop for flop in design.scan_flops(module_name) if not SPARE.match(flop)]
     missing = [flop for flop in flops if flop not in placed]
     repeated = [flop for flop, count in placed.items() if count > 1]
     if missing:
@@ -686,6 +691,9 @@ def main():
         print(f"coverage: {problem}")
     for name in [args.top] + sorted({cell for _, cell in design.blocks(args.top)}):
         print(f"scan flops in {name}: {len(design.scan_flops(name))}")
+        spares = [flop for flop in design.scan_flops(name) if SPARE.match(flop)]
+        if spares:
+            print(f"spare flops off the chains in {name}: {len(spares)}")
 
     write_setup(out / "ssim_scan_setup.sv", modules[args.top], args.chains, lengths, inversions)
     blocks = sorted({cell for _, cell in design.blocks(args.top)})

@@ -18,7 +18,12 @@ read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
 
 set block [ord::get_db_block]
-set setup_margin 0.03
+
+# The repair reads sign-off's parasitics of the layout before the edits,
+# and its own estimates of the nets it touches. On release 2.0's top a
+# margin of 0.03 ns left an input path to a clock gate 0.031 ns short at
+# sign-off, behind a gate it had not sized.
+set setup_margin 0.10
 set hold_margin  0.02
 
 proc worst_ns {min_max} {
@@ -144,6 +149,22 @@ if {[llength $changed]} {
   }
   check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log
 }
+
+# ============================================================
+# Spares
+# ============================================================
+
+# The router's antenna repair leaves a spare beside one of its diodes
+# PLACED, though it does not move it. Spares stay FIRM for later
+# metal-only changes.
+set refixed 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    incr refixed
+  }
+}
+puts "ECO spares fixed again: $refixed"
 
 # ============================================================
 # Fill and write
