@@ -23,14 +23,16 @@ Main is on its way to release 2.0: release 1.1's function with lean
 geometry lanes, re-implemented from synthesis in release 1.1's footprint,
 with spare cells for metal-only changes. Main's sources hold release
 1.1's function (its patch is folded into `rtl/` and `tb/`, and the bench
-code under `tb/` is locked as release 1.1's). Release 2.0 is not yet laid
-out or signed off; until it is, the top that `make signoff` builds on main
-is not a release, and the figures below are those of releases 1.0 and 1.1
-at their own commits. Each earlier release is rebuilt from its release
-commit, in a work tree and build folder of its own, by
-`scripts/rebuild_release.sh 1.0` or `1.1` (`make rebuild-release
+code under `tb/` is locked as release 1.1's). Release 2.0's top has been
+laid out once in the working build, from commit 1e9fec7, and signed off
+there without a clean-checkout release run; it is not yet a release
+(section "Release 2.0, working build" below). Each earlier release is
+rebuilt from its release commit, in a work tree and build folder of its
+own, by `scripts/rebuild_release.sh 1.0` or `1.1` (`make rebuild-release
 RELEASE=1.1`), which compares its layouts and netlists with
-`runs/layout_hashes.txt`.
+`runs/layout_hashes.txt`; release 1.1 was rebuilt so with all 13 files
+equal (`runs/rebuild_1_1_command.rst`). The partition is the same in
+every release, and has no spare cells.
 
 Release 1.1 adds one register bit. With `CONFIG.BEAM_LAST` at 1,
 `echo_last` marks the last sample of every beam (32 times a burst)
@@ -111,6 +113,31 @@ locked limits as `ssim_top`, and its own goals on the ECO's size.
 | Scan flush, new chain lengths | every chain | 12 of 12 (chains 8 and 9 now 1,211 and 1,212) | `make own-checks`, same |
 | Flat timing, four-state, floorplan on `beam_last` | pass | setup +0.038 ns, hold +0.025 ns; pass; pass | same |
 | Hand-off views with antenna data | every signal pin | 239 of 239 top pins, 135 of 136 partition pins (`test_mode` unconnected) | `make handoff`, same |
+
+### Release 2.0, working build
+
+Release 2.0's top was laid out once from commit a428de5 with the ECO
+script of commit 1e9fec7, in the working build, and signed off there
+(`runs/ssim_top_2_0_layout_first.rst`). The figures below come from
+that run; no clean-checkout release run has been made.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off of `ssim_top` | SIGNOFF PASS | FAIL: 28 checks passed, `slack`, `levels` and `goals` failed | `make signoff-top` on the 1e9fec7 layout |
+| Top setup and hold slack, extracted | at least 0 | -0.032 ns (1 endpoint, slow), +0.020 ns (fast) | same |
+| DRC, LVS, antennas, equivalence, gate simulation, IR drop | clean, at most 1.0% | clean, 0.147% | same |
+| Frozen against release 1.1's routed top | outline, pins, pin order, macros kept | kept | sign-off `frozen`, same |
+| Cells at synthesis (goal) | at most 18,000 | 25,104 (release 1.1 30,228) | sign-off `goals`, same |
+| Standard-cell area (goal) | at most 540,000 um2 | 584,322 um2 (release 1.1 642,448) | same |
+| Workload power (goal) | at most 92.81 mW | 93.07 mW, top share 32.92 mW (release 1.1 36.29) | same |
+| Burst bounds | at most 13,500 cycles | 12,907 and 13,416 | bench `workload`, same |
+| Coverage, mutants | sign-off bars | 99.85% and 99.73%; 93.3% all, 85% control | same |
+| Scan flush | every chain | 12 of 12 (top chains 1,202, 1,203, 1,203, 85) | `make check-scan-top`, same layout |
+| Flat timing | at least 0 | setup +0.037 ns, hold +0.020 ns | `make check-flat`, same layout |
+| Spare reach and fixing | every cell within 200 um | 28 clusters, farthest 186.6 um; fails on the thinned copy | `make check-spares`, `make check-spares-thinned` |
+| Floorplan, four-state | pass | pass | `make check-floorplan-top`, `make check-four-state-top` |
+| Front-end test | pass, fails on a wrong group step | pass; fails on two damaged copies | `make test-frontend` (`runs/ssim_top_2_0_place_second.rst`) |
+| Hand-off views | built and checked | `make handoff` and `make handoff-faults` passed | working build |
 
 ## Closed
 
@@ -248,13 +275,24 @@ partition (release 1.0's).
 
 ## Open items
 
-Nothing is open in `signoff/pending`. The bench code under `tb/` is
-locked as release 1.1's, so open items are kept in `signoff/pending`
-only. What remains open or unchecked:
+The bench code under `tb/` is locked as release 1.1's, so open items
+are kept in `signoff/pending` only. It lists four items of release
+2.0's top, each with its figure and cause: setup slack (-0.032 ns at one
+clock-gate enable), and the goals on cells at synthesis (25,104 against
+18,000, missed after three attempts), standard-cell area (584,322 against
+540,000 um2) and power (93.07 against 92.81 mW). What else remains open
+or unchecked:
 
-* Release 2.0 (lean lanes, spare cells, the top laid out again in
-  release 1.1's footprint) is not yet built; main's top has release
-  1.1's function from synthesis and has not been laid out or signed off.
+* Release 2.0 has not had its clean-checkout release run, nor a
+  `--release` sign-off. The ECO step that buffers clock-gate enables
+  (`flow/ssim_top/eco.tcl`, commit after 1e9fec7) has not yet been run
+  on the layout. The partition's sign-off was run again on the current
+  RTL after the top's run, whose `levels` check failed because the
+  partition's report predated the top's RTL changes.
+* Release 2.0's top placement keeps each lane spread over about 1.2 mm
+  of the south region; three placements that tried to gather them
+  (denser, timing-driven, registers fixed) were worse
+  (`runs/ssim_top_2_0_place_second.rst`).
 
 * Release 1.0's hand-off LEFs carry no antenna data; release 1.1's do.
 * The top scan pins that reach a partition pin take the partition LEF's
