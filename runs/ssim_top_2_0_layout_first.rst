@@ -42,10 +42,21 @@ endpoint 0.031 ns short. With 0.10 ns it changed 19 cells and rerouted
 The enable of that clock gate is driven by an ``sg13g2_o21ai_1`` (the
 kit's only size) over 96 fF, and ``repair_timing`` left the clock-gating
 check alone. In the base layout six such enables were within 0.10 ns,
-and the ECO had repaired the other five. A step that buffers each
-clock-gate enable within the margin at its driver was added to
-``flow/ssim_top/eco.tcl`` after this run and has not been run on the
-layout.
+and the ECO had repaired the other five. Two further ECO runs tried a
+step that buffers each clock-gate enable within the margin at its
+driver. Placed after ``repair_timing`` (commit c2f5729), it found no
+enable within 0.10 ns in the ECO's view, and the layout came out as
+before. Placed ahead of it, the tool's ``insert_buffer`` stopped::
+
+   Signal 8 received
+   2# dpl::Opendp::pointOffMacro(dpl::Node const&)
+   3# dpl::Opendp::legalCellPos(odb::dbInst*)
+   4# rsz::Resizer::insertBufferPostProcess(odb::dbInst*)
+
+The step was withdrawn, and the ECO script is back at commit 1e9fec7's.
+The ECO stage was then run again from it to restore the layout. Closing
+the path needs a buffer made directly in the database, or a second ECO
+pass on sign-off's extraction of the ECO's own output.
 
 The router's antenna repair left one spare flop (``spare_c06_flop``)
 PLACED beside a new diode, without moving it. The ECO sets such spares
@@ -61,7 +72,9 @@ crossings, clocks, electrical limits, IR drop (0.147%), frozen footprint,
 coverage and mutants passed. ``levels`` failed because the partition's
 sign-off report predates the top's RTL changes (the partition's own
 files are unchanged); the partition's sign-off was run again after this
-run. The goals are given below.
+run, and gave SIGNOFF PASS ssim_part (29 checks; setup +0.012 ns,
+hold +0.028 ns, 15.038 mW, the figures of commit c1cbae8). The goals are
+given below.
 
 ============== =============== ============ =====================
 Goal           Limit           Release 2.0  Release 1.1

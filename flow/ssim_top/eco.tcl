@@ -89,30 +89,6 @@ if {[sta::max_capacitance_violation_count] > 0 || [sta::max_slew_violation_count
 if {[worst_ns max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 }
-
-# Clock-gate enables
-# repair_timing leaves clock-gating checks alone: an enable of a
-# collector FIFO entry came 0.031 ns late at sign-off, behind a gate
-# driving 96 fF with a 1.45 ns edge. Each enable within the margin gets a
-# buffer at its driver.
-set gate_buffers 0
-foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                -slack_max $setup_margin] {
-  set endpoint [get_property $path endpoint]
-  if {![string match */GATE [get_full_name $endpoint]]} continue
-  set net [get_nets -of_objects $endpoint]
-  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-  if {$driver eq ""} continue
-  set box [[sta::sta_to_db_pin $driver] getBBox]
-  set units [$block getDefUnits]
-  insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
-    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
-                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]] \
-    -buffer_name eco_gate -net_name eco_gate
-  incr gate_buffers
-}
-puts "ECO clock-gate enable buffers: $gate_buffers"
-
 if {[worst_ns min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
 }

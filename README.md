@@ -284,11 +284,16 @@ clock-gate enable), and the goals on cells at synthesis (25,104 against
 or unchecked:
 
 * Release 2.0 has not had its clean-checkout release run, nor a
-  `--release` sign-off. The ECO step that buffers clock-gate enables
-  (`flow/ssim_top/eco.tcl`, commit after 1e9fec7) has not yet been run
-  on the layout. The partition's sign-off was run again on the current
-  RTL after the top's run, whose `levels` check failed because the
-  partition's report predated the top's RTL changes.
+  `--release` sign-off. The top's `levels` check failed because the
+  partition's sign-off report predated the top's RTL changes; the
+  partition's sign-off was then run again on the current RTL and gave
+  SIGNOFF PASS `ssim_part` (29 checks, the figures of commit c1cbae8),
+  so the top's next run must be judged again.
+* The setup miss sits at a clock-gate enable that the ECO judges by its
+  own estimates. Two ECO steps that buffered such enables were tried and
+  withdrawn (one found nothing, the other stopped the tool with signal 8
+  in `insert_buffer`), and the ECO script is the one of commit 1e9fec7
+  (`runs/ssim_top_2_0_layout_first.rst`).
 * Release 2.0's top placement keeps each lane spread over about 1.2 mm
   of the south region; three placements that tried to gather them
   (denser, timing-driven, registers fixed) were worse
