@@ -43,6 +43,6 @@ release_1_1_rebuild,ssim_top_beam_last,signoff,0.036,0.00,0.036,0,0,642448,254cf
 ssim_top_2_0_place_first,ssim_top,place,-10.28,-1451.39,-0.16,,,,ad9e6ee
 ssim_part_2_0_signoff,ssim_part,signoff,0.012,0.00,0.028,0,0,341896,c1cbae8
 ssim_top_2_0_place_default,ssim_top,place,-1.72,-24.44,-0.08,,,,c1cbae8
-ssim_top_2_0_place_constants,ssim_top,place,-2.36,-11.21,-0.12,,,,61a198e
+ssim_top_2_0_place_constants,ssim_top,place,-2.36,-11.21,-0.12,,,,97052f2
 ssim_top_2_0_place_second,ssim_top,place,0.00,0.00,-0.09,,,,a428de5
 ssim_top_2_0_layout_first,ssim_top,signoff,-0.032,-0.03,0.020,0,0,584322,1e9fec7

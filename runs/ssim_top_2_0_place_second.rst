@@ -20,7 +20,7 @@ Causes and fixes
    and BEAM_ROW shifted by log2 G, and negated, where log2 G was decoded
    in the tile store from the active GROUP. The register file now loads
    these constants with the active settings (``ssim_geometry_constants``,
-   commit 61a198e), so every operand of a running sum comes from a
+   commit 97052f2), so every operand of a running sum comes from a
    register through at most a multiplexer. The delay-height and phase
    products became one stage-1 product each. OpenSTA's unloaded slack on
    the synthesized netlist (ideal clock, no wires, a ``/tmp`` script not
@@ -58,7 +58,7 @@ Run                                       WNS (ns)    TNS (ns) Top cells
 ========================================= =========== ======== ===========
 first placement, Booth and Brent-Kung     -10.28      -1451.39 22,786
 flow default synthesis, commit c1cbae8    -1.72       -24.44   25,109
-loaded constants, commit 61a198e          -2.36       -11.21   25,315
+loaded constants, commit 97052f2          -2.36       -11.21   25,315
 same, chains removed (trial copy)         -0.35       -0.95    25,315
 range checks and chain removal, a428de5   0.00        0.00     25,112
 ========================================= =========== ======== ===========
@@ -80,7 +80,7 @@ and 1,203 flops and chain 11 on ``clk_reg`` at 85; the 28 spare clusters
 Experiments that failed
 =======================
 
-Three placements of commit 61a198e were tried beside the chain removal
+Three placements of commit 97052f2 were tried beside the chain removal
 and dropped. Each started repair far worse than the default's -7.19 ns.
 
 ========================================================= ===================
