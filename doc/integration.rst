@@ -17,16 +17,19 @@ section 8.2 of ``doc/plan.rst``. It holds four copies of the partition
 tile-store SRAMs in the 500 um south region. It has one supply pair (VDD,
 VSS) and two asynchronous clocks.
 
-The chip places release 2.0 of the block from ``build/handoff/ssim_top/``
-as ``make handoff`` writes it at commit 1d6e72f: ``ssim_top.gds``,
+The chip places release 2.0.1 of the block from
+``build/handoff/ssim_top/`` as ``make handoff`` writes it at commit
+76897fd: ``ssim_top.gds``,
 ``ssim_top.lef``, ``ssim_top.v``, ``ssim_top.pg.v``,
 ``ssim_top_{slow,typ,fast}.lib``, ``ssim_top_shift_{slow,typ,fast}.lib``,
 ``ssim_top_{slow,typ,fast}.spef`` and ``ssim_top_{func,shift}.sdc``
-(``runs/release_2_0.rst``). The partition's set is in
-``build/handoff/ssim_part/``. Release 2.0 keeps release 1.1's function,
+(``runs/release_2_0_1.rst``). The partition's set is in
+``build/handoff/ssim_part/``. Release 2.0.1 is release 2.0's layout
+with a different ECO output (section 11); what the section says of
+release 2.0 holds for it. Release 2.0 keeps release 1.1's function,
 outline, pins, pin order, supplies, partitions and SRAM placement, and
 re-implements the top's standard cells; what changes for the chip is in
-section 11, with 2.0's clock latency and port arcs. Sections 2 to 10
+section 11, with 2.0.1's clock latency and port arcs. Sections 2 to 10
 give the figures of releases 1.0 and 1.1, read from the views that
 ``make handoff`` wrote in their release runs (``runs/release_1_0.rst``,
 ``runs/release_1_1.rst``), and they hold for 2.0 except where section 11
@@ -436,7 +439,12 @@ and pin order, supply grid, partitions and SRAM placement (sign-off's
 re-implements the top's standard cells from synthesis with lean geometry
 lanes and 28 clusters of spare cells. Its views are written by ``make
 handoff`` into ``build/handoff/ssim_top/``. The partition and its views
-are unchanged. Against release 1.1 the chip must redo the following.
+are unchanged. Release 2.0.1 (commit 76897fd, ``runs/release_2_0_1.rst``)
+keeps release 2.0's routed base, tree and chains; its ECO, which reads
+the port budgets after sign-off's extraction, made 11 cells new or
+resized where 2.0's made 9, and of the arcs below only ``echo_ready``'s moved. The chip
+takes 2.0.1's views. Against release 1.1 the chip must redo the
+following.
 
 * Scan patterns. The top's three ``clk_core`` chains are restitched, so
   their lengths and contents change (table below), and the patterns must
@@ -450,7 +458,8 @@ are unchanged. Against release 1.1 the chip must redo the following.
 
 The chain lengths of release 2.0, as ``scripts/scan_flush.sh`` traced
 and flushed them on the ECO's output in the release run
-(``runs/release_2_0.rst``), are given in the following table.
+(``runs/release_2_0.rst``; the same in ``runs/release_2_0_1.rst``), are
+given in the following table.
 
 ========== ========== ========== ========== ==========
 Chains     Clock      1.0        1.1        2.0
@@ -465,9 +474,11 @@ Chains     Clock      1.0        1.1        2.0
 The top's clock tree is new in release 2.0 (``sg13g2_buf_4`` and
 ``sg13g2_buf_8``, with ``sg13g2_buf_16`` only at the four leaves that
 drive partition clock pins and in the gated branches' delay stages).
-The latency arcs of 2.0's hand-off Liberty (rise and fall, ns) and the
+The latency arcs of 2.0.1's hand-off Liberty (rise and fall, ns) and the
 mean arrival at the port registers (sign-off's ``clock_arrival_*``) are
-given in the following table, from the release run.
+given in the following table, from the release 2.0.1 run
+(``scripts/liberty_arcs.py`` on ``build/handoff/ssim_top``); release
+2.0's are the same to the printed digit.
 
 ================ ============ ============ ============ ============ ============
 Corner           clk_core min clk_core max clk_reg min  clk_reg max  Mean, core
@@ -478,15 +489,18 @@ typ_1p20V_25C    0.996, 1.020 2.638, 2.743 0.418, 0.409 0.438, 0.484 2.516, 0.48
 fast_1p32V_m40C  1.439, 0.716 1.771, 1.823 0.284, 0.275 0.305, 0.326 1.694, 0.325
 ================ ============ ============ ============ ============ ============
 
-The port budgets of section 6 stand. The setup and hold arcs of 2.0's
-Liberty at the input ports, the largest over the bits (ns), are given
-in the following table.
+The port budgets of section 6 stand. The setup and hold arcs of 2.0.1's
+Liberty at the input ports, the largest rise constraint over the bits
+(ns), are given in the following table (same script and run; release
+2.0's ``echo_ready`` arcs in brackets).
 
 =========================== =============== ============== ============== ==============
 Ports                       Arc             slow           typ            fast
 =========================== =============== ============== ============== ==============
 ``tile_*`` inputs           setup / hold    -2.456 / 2.890 -1.562 / 1.817 -1.065 / 1.219
-``echo_ready``              setup / hold    -0.073 / 2.298 -0.141 / 1.465 -0.181 / 1.037
+``echo_ready``              setup / hold    -0.363 / 2.299 -0.286 / 1.466 -0.264 / 1.038
+``echo_ready``, release 2.0 setup / hold    (-0.073 /      (-0.141 /      (-0.181 /
+                                            2.298)         1.465)         1.037)
 ``reg_*`` inputs            setup / hold    0.911 / -0.036 0.525 / -0.004 0.313 / 0.020
 =========================== =============== ============== ============== ==============
 

@@ -449,7 +449,8 @@ runs both clocks at 25 MHz with ``scan_en`` and ``test_mode`` high. Chains
 are stitched in the layout. Their lengths in the netlists, as
 ``scripts/scan_flush.sh`` traces and flushes them, are given below for
 each release (``runs/release_1_0.rst``, ``runs/release_1_1.rst``, and
-for release 2.0 the ECO's output named in ``README.md``). Release 1.1
+for release 2.0 the ECO's output named in ``README.md``; release 2.0.1's
+chains, in ``runs/release_2_0_1.rst``, are release 2.0's). Release 1.1
 adds its three new flip-flops to chains 8 and 9. Release 2.0 restitches
 the top's ``clk_core`` chains, and its 28 spare flip-flops are on no
 chain.

@@ -51,3 +51,7 @@ release_2_0,ssim_top,place,0.04,0.00,,,,,1d6e72f
 release_2_0,ssim_top,cts,0.02,0.00,0.10,,,,1d6e72f
 release_2_0,ssim_top,grt,-0.053,-0.10,,0,,,1d6e72f
 release_2_0,ssim_top,signoff,0.033,0.00,0.022,0,0,532817,1d6e72f
+release_2_0_1,ssim_part,signoff,0.012,0.00,0.028,0,0,341896,76897fd
+release_2_0_1,ssim_top,eco_round1_input,-0.223,,-0.003,,,,76897fd
+release_2_0_1,ssim_top,eco_round2_input,0.028,,0.019,,,,76897fd
+release_2_0_1,ssim_top,signoff,0.104,0.00,0.022,0,0,532844,76897fd

@@ -5,11 +5,12 @@
 # ============================================================
 
 # Usage: rebuild_release.sh [--compare] RELEASE [FOLDER]
-# RELEASE is 1.0, 1.1 or 2.0. The release commit is checked out as a work tree
+# RELEASE is 1.0, 1.1, 2.0 or 2.0.1. The release commit is checked out as a work tree
 # in FOLDER/tree (default build/rebuild/RELEASE), with its own build
 # folder FOLDER/build, and make layout runs there. The files that the
 # release rests on are then compared with the hashes recorded in this
-# checkout's runs/layout_hashes.txt (release 2.0: runs/layout_hashes_2_0.txt). Sign-off is not run again: the
+# checkout's runs/layout_hashes.txt (release 2.0: runs/layout_hashes_2_0.txt,
+# 2.0.1: runs/layout_hashes_2_0_1.txt). Sign-off is not run again: the
 # release records stand as recorded. --compare only compares an earlier
 # rebuild in FOLDER, and LAYOUT_RECORD names another record to compare
 # with.
@@ -29,16 +30,18 @@ case "$release" in
     1.0) commit=c72f7df4daf23895173f94187e23c7755c2b178a ;;
     1.1) commit=07bf68e203159711ccfaf977429a14aae89a9cf0 ;;
     2.0) commit=1d6e72f0bfaa49cebabedf7d5d668123af3d1a23 ;;
+    2.0.1) commit=76897fd493b7a7fcf63640d135a4d99a83bf1dba ;;
     *)
-        echo "usage: rebuild_release.sh 1.0|1.1|2.0 [FOLDER]" >&2
+        echo "usage: rebuild_release.sh 1.0|1.1|2.0|2.0.1 [FOLDER]" >&2
         exit 2
         ;;
 esac
 folder=$(realpath -m "${2:-build/rebuild/$release}")
 default_record=$root/runs/layout_hashes.txt
-if [[ "$release" == 2.0 ]]; then
-    default_record=$root/runs/layout_hashes_2_0.txt
-fi
+case "$release" in
+    2.0) default_record=$root/runs/layout_hashes_2_0.txt ;;
+    2.0.1) default_record=$root/runs/layout_hashes_2_0_1.txt ;;
+esac
 record=$(realpath -m "${LAYOUT_RECORD:-$default_record}")
 
 # Release 1.0 has no beam_last variant and no patched synthesis

@@ -10,15 +10,30 @@ two levels: `ssim_top` and four copies of the hardened partition
 from the memory release: each channel uses two two-port 256x32 banks
 (`doc/rebank.rst`).
 
-![ssim_top of release 2.0 routed, with the partitions merged, 3,340 x 1,842.52 um](runs/ssim_top_release_2_0.png)
+![ssim_top of release 2.0.1 routed, with the partitions merged, 3,340 x 1,842.52 um](runs/ssim_top_release_2_0_1.png)
 
 ## Releases
 
 | Release | Commit | What it is | Sign-off | Record |
 |---|---|---|---|---|
+| 2.0.1 | 76897fd | release 2.0's RTL, bench and routed base, with the ECO reading its port budgets after sign-off's extraction and the front-end test in the release run | `ssim_part`: SIGNOFF PASS, normal and `--release`. `ssim_top`: not signed off, every check passed but `goals`, where `synth_cells` (25,104 against 18,000) is listed open: SIGNOFF OPEN (normal), SIGNOFF FAIL (`--release`); setup +0.104 ns | `runs/release_2_0_1.rst` |
 | 2.0 | 1d6e72f | release 1.1's function with lean geometry lanes, the top re-implemented from synthesis in release 1.1's footprint, with 28 spare-cell clusters | `ssim_part`: SIGNOFF PASS, normal and `--release`. `ssim_top`: not signed off, every check passed but `goals`, where `synth_cells` (25,104 against 18,000) is listed open: SIGNOFF OPEN (normal), SIGNOFF FAIL (`--release`) | `runs/release_2_0.rst` |
 | 1.1 | 07bf68e | release 1.0 with `CONFIG.BEAM_LAST` (echo framing by beam), an ECO on the routed top | SIGNOFF PASS: `ssim_part`, `ssim_top` and `ssim_top_beam_last`, normal and `--release` | `runs/release_1_1.rst`; rebuilt at 254cf32 with the same layouts and figures, `runs/release_1_1_rebuild.rst` |
 | 1.0 | c72f7df | the full design, both levels from RTL | SIGNOFF PASS at both levels | `runs/release_1_0.rst` |
+
+**Release 2.0.1 (commit 76897fd) is the current release.** It is
+release 2.0 with two changes made after release 2.0's run: the top's
+ECO reads the SDC again after sign-off's extraction, so that its port
+budgets count from the extracted clock arrival, and the front-end test
+is one of the own checks, so that the release run runs it. The partition
+and the top's routed base are release 2.0's, file for file; the ECO's
+output differs. Its clean-checkout release run (`runs/release_2_0_1.rst`)
+gave the same verdicts as release 2.0: the partition signed off, and
+every check of the top passed but the goal on cells at synthesis
+(25,104 against 18,000, open after three attempts). The top's setup
+slack rose from +0.033 to +0.104 ns, with hold at +0.022 ns, 532,844 um2
+and 87.44 mW; every own check, the front-end test among them, and the
+hand-off passed.
 
 Release 2.0 (commit 1d6e72f) keeps release 1.1's function, bit for bit,
 and re-implements the top from synthesis in release 1.1's footprint:
@@ -36,11 +51,14 @@ of release 2.0 is therefore not signed off (SIGNOFF OPEN in the normal
 run, FAIL with `--release`); its area (532,817 um2) and power (87.44 mW)
 goals are met. Each release is rebuilt from its release commit, in a
 work tree and build folder of its own, by `scripts/rebuild_release.sh
-1.0`, `1.1` or `2.0` (`make rebuild-release RELEASE=1.1`), which
-compares its layouts and netlists with `runs/layout_hashes.txt` (2.0:
-`runs/layout_hashes_2_0.txt`); release 1.1 was rebuilt so with all 13
-files equal (`runs/rebuild_1_1_command.rst`), and release 2.0 with all
-9 files equal (`runs/release_2_0.rst`, section "Layouts"). The partition is the same in every release, and has
+1.0`, `1.1`, `2.0` or `2.0.1` (`make rebuild-release RELEASE=1.1`),
+which compares its layouts and netlists with `runs/layout_hashes.txt`
+(2.0: `runs/layout_hashes_2_0.txt`, 2.0.1:
+`runs/layout_hashes_2_0_1.txt`); release 1.1 was rebuilt so with all 13
+files equal (`runs/rebuild_1_1_command.rst`), release 2.0 with all 9
+files equal (`runs/release_2_0.rst`, section "Layouts"), and release
+2.0.1 with all 9 files equal in 87 minutes (`runs/release_2_0_1.rst`,
+section "Layouts"). The partition is the same in every release, and has
 no spare cells.
 
 Release 1.1 adds one register bit. With `CONFIG.BEAM_LAST` at 1,
@@ -123,6 +141,33 @@ locked limits as `ssim_top`, and its own goals on the ECO's size.
 | Flat timing, four-state, floorplan on `beam_last` | pass | setup +0.038 ns, hold +0.025 ns; pass; pass | same |
 | Hand-off views with antenna data | every signal pin | 239 of 239 top pins, 135 of 136 partition pins (`test_mode` unconnected) | `make handoff`, same |
 
+### Release 2.0.1
+
+The release 2.0.1 run (`runs/release_2_0_1.rst`, commit 76897fd, from a
+clean checkout) gave the figures below. The partition's are those of the
+release 1.0 table above; where the top's equal release 2.0's, the table
+says so.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off of `ssim_part` | SIGNOFF PASS | PASS, 28 checks, and with `--release` (29) | release 2.0.1 run |
+| Sign-off of `ssim_top` | SIGNOFF PASS | OPEN: 29 checks passed, `goals` open on `synth_cells`; with `--release` FAIL on the same goal (30 passed) | same |
+| Top setup and hold slack, extracted | at least 0 (release 1.1: +0.036, +0.036 ns) | +0.104 ns (slow), +0.022 ns (release 2.0: +0.033, +0.022) | same |
+| DRC, LVS, antennas, equivalence, gate simulation, crossings, electrical, clocks | clean | clean; worst clock-pin slew 87.1 ps at typical | same |
+| Top IR drop | at most 1.0% | 0.096% | same |
+| Frozen against release 1.1's routed top | outline, pins, pin order, macros kept | kept | sign-off `frozen`, same |
+| Cells at synthesis (goal) | at most 18,000 | 25,104: open, listed after three attempts; geometry 17,718, other units 7,386 (`scripts/synth_units.py`) | sign-off `goals`, same |
+| Standard-cell area (goal) | at most 540,000 um2 | 532,844 um2 | same |
+| Workload power (goal) | at most 92.81 mW | 87.44 mW; top share 27.29 mW | same |
+| Burst bounds | at most 13,500 cycles | 12,907 and 13,416 | bench `workload`, same |
+| Coverage, mutants | sign-off bars | 99.85% and 99.73%; 93.3% all, 85% control | same |
+| Scan flush | every chain | 12 of 12 (top chains 1,202, 1,203, 1,203, 85) | `make own-checks`, same |
+| Flat timing | at least 0 | setup +0.104 ns, hold +0.030 ns | same |
+| Spare reach and fixing | every cell within 200 um | 28 clusters, farthest 186.6 um; fails on the thinned copy | same |
+| Floorplan, four-state, latency, withdrawn shape, partition hashes | pass | pass | same |
+| Front-end test | pass, fails on a wrong group step | pass (seed 1, GROUP 0 to 7, 97,298 and 97,031 cells) | `make own-checks`, same |
+| Hand-off views | built and checked | `make handoff` and `make handoff-faults` (13 damaged copies) passed | same |
+
 ### Release 2.0
 
 The release 2.0 run (`runs/release_2_0.rst`, commit 1d6e72f, from a
@@ -159,6 +204,10 @@ table above.
 * Hand-off views of both levels, built by `make handoff` and checked
   against each other (below); `doc/integration.rst` gives the chip
   team's data.
+* Release 2.0.1: release 2.0's layout with the ECO's port budgets
+  read after the extraction (setup +0.104 ns), and the front-end test
+  run in the release run itself (`runs/release_2_0_1.rst`); the same
+  verdicts as release 2.0.
 * Release 2.0's partition signed off again on the 2.0 RTL and 1.1
   bench, and the top's standard-cell area and power goals met, with
   every check but `goals` passing and the own checks, the front-end
@@ -175,7 +224,8 @@ and `build/handoff/ssim_top/`. They are build products and are not
 committed. The release runs built them at the release commits
 (`runs/release_1_0.rst`, `runs/release_1_1.rst`, where release 1.1's top
 went to `build/handoff/ssim_top_beam_last/`, and `runs/release_2_0.rst`,
-where release 2.0's top went to `build/handoff/ssim_top/`).
+where release 2.0's top went to `build/handoff/ssim_top/`, and
+`runs/release_2_0_1.rst`, the same for release 2.0.1).
 
 | View | Files | Make target | How it is made |
 |---|---|---|---|
@@ -242,7 +292,7 @@ which the flow takes every macro view.
 | `tb/` | the self-checking top-level bench, the partition latency test, the four-state and scan benches |
 | `tests/` | model tests, the front-end test of the tile store and both geometry lanes, generated bench cases (`scripts/make_cases.py`), CI targets |
 | `flow/` | ORFS configurations, SDC by mode, floorplan, pins, power grid, scan and stage hooks |
-| `scripts/` | memory list, table generator, flow, floorplan, scan, four-state and flat timing checks, hand-off views and their checks, release run |
+| `scripts/` | memory list, table generator, per-unit synthesis counts and hand-off Liberty arcs, flow, floorplan, scan, four-state and flat timing checks, hand-off views and their checks, release run |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | interface, plan, design review, integration and rebank notes |
 | `runs/` | run table, run records, sign-off figures and layout pictures |
@@ -263,7 +313,7 @@ packages).
 | `make test-frontend` | the tile store and both geometry lanes, wired as in `ssim_top`, against the model's cells in read order (`tests/frontend/frontend.py`, Icarus, about 20 s); `FRONTEND_SEED=N` picks the seed, `FRONTEND_RTL=DIR` a copy of the RTL |
 | `make signoff` | `make layout` (both levels to GDS, the partition's views, the top's ECO stage), the sign-off command on `ssim_part` and `ssim_top` (`--record`), then the own checks: scan flush, flat timing, floorplan and four-state of the top, scan flush, four-state, update latency and withdrawn shape for the rest, the partition's layout and netlists' SHA-256 against release 1.0's in `runs/layout_hashes.txt`, and (after commit 1d6e72f) the front-end test; reports each step that failed |
 | `make own-checks` | the own checks of `make signoff` alone; the `check-*` targets run one |
-| `make rebuild-release RELEASE=1.1` | `scripts/rebuild_release.sh`: release 1.0, 1.1 or 2.0 from its release commit in `build/rebuild/RELEASE/tree` with its own build folder, `make layout` there, and its layouts and netlists against `runs/layout_hashes.txt` (9 files for 1.0, 13 for 1.1) or `runs/layout_hashes_2_0.txt` (9 for 2.0) |
+| `make rebuild-release RELEASE=1.1` | `scripts/rebuild_release.sh`: release 1.0, 1.1, 2.0 or 2.0.1 from its release commit in `build/rebuild/RELEASE/tree` with its own build folder, `make layout` there, and its layouts and netlists against `runs/layout_hashes.txt` (9 files for 1.0, 13 for 1.1), `runs/layout_hashes_2_0.txt` (9 for 2.0) or `runs/layout_hashes_2_0_1.txt` (9 for 2.0.1) |
 | `make part-final`, `make part-abstract` | partition to GDS, and its LEF and Liberty from the routed database, one corner a session |
 | `make top-final` | top level to GDS, with the partition's layout merged in (variant `base`) |
 | `make top-eco` | ECO on the routed top in two rounds, each against sign-off's extraction of its input (the routed base, then the first round's output), then GDS again (variant `eco`) |
@@ -281,40 +331,41 @@ threads, of 1c9cb77 in 15 minutes beside a release run
 (`runs/release_1_1_rebuild.rst`), of 1d6e72f beside release 2.0's
 run, and of 887ff6b in 555 s beside release 2.0's rebuild. The layouts, the full sign-off, the own checks and the hand-off
 views run in `make signoff` and `make handoff`, or together in
-`scripts/release.sh`, which took 2 hours 20 minutes from a clean
-checkout for release 2.0 (`runs/release_2_0.rst`) and about 2 hours 30
+`scripts/release.sh`, which took 2 hours 39 minutes from a clean
+checkout for release 2.0.1 (`runs/release_2_0_1.rst`, beside a rebuild
+of the same commit), 2 hours 20 minutes for release 2.0
+(`runs/release_2_0.rst`) and about 2 hours 30
 minutes for release 1.1 (`runs/release_1_1.rst`). The releases' layouts
 and netlists are recorded by SHA-256 in `runs/layout_hashes.txt` (1.0
-and 1.1) and `runs/layout_hashes_2_0.txt`; the rebuild command compares
+and 1.1), `runs/layout_hashes_2_0.txt` and
+`runs/layout_hashes_2_0_1.txt`; the rebuild command compares
 a release against them, and `make own-checks` compares main's partition
 (release 1.0's).
 
 ## Open items
 
 The bench code under `tb/` is locked as release 1.1's, so open items
-are kept in `signoff/pending` only. It lists one item of release 2.0's
-top: the goal on cells at synthesis (25,104 against 18,000, missed after
-three attempts, with what limits it). It keeps the top from SIGNOFF PASS
-(`runs/release_2_0.rst`). What else remains open or unchecked:
+are kept in `signoff/pending` only. It lists one item of the release
+2.0 and 2.0.1 top: the goal on cells at synthesis (25,104 against
+18,000, missed after three attempts; the fewest, 21,965, came with the
+Booth mapping that missed setup by 10.28 ns at placement), with what
+limits it: the geometry holds 17,718
+cells and the other units 7,386, so the goal would leave the geometry
+40% below its count, and each lane's three per-cell height products
+are about 2,600 cells. It keeps the top from SIGNOFF PASS
+(`runs/release_2_0_1.rst`). What else remains open or unchecked:
 
-* The release 2.0 top's setup slack is +0.033 ns, at the same
-  `echo_ready` path to a collector clock-gate enable that failed in the
-  first 2.0 layout (an `sg13g2_o21ai_1` driving 88 fF). The ECO's second
-  round read 0.10 ns there because `flow/ssim_top/eco.tcl` reads the SDC,
-  whose port budgets count from the mean clock arrival at the port
-  registers, before sign-off's extraction: read again after it, the
-  worst setup of the same database is +0.029 ns, as sign-off
-  (`runs/release_2_0.rst`, section "Closure"). Main's ECO script reads
-  the SDC again after the parasitics; on release 2.0's routed base its
-  two rounds gave +0.104 ns setup and +0.022 ns hold at sign-off's
-  `slack`, with `electrical` and `clocks` passing, in an experiment
-  folder. The release's layout and figures are those of the earlier
-  script, and no full sign-off or release run has read the new one.
-* The release 2.0 top's `clk_core` port registers lie within 0.442 ns
-  of their mean at slow, against sign-off's limit of 0.5 ns (0.283 ns
-  with the first layout's tree of `sg13g2_buf_16`).
-* The front-end test joined `make own-checks` after commit 1d6e72f; in
-  release 2.0's run it was run by hand in the same clone.
+* The top's `clk_core` port registers lie within 0.442 ns of their mean
+  at slow, against sign-off's limit of 0.5 ns (0.283 ns with the first
+  2.0 layout's tree of `sg13g2_buf_16`); release 2.0.1 keeps release
+  2.0's tree.
+* The top's hold slack is +0.022 ns at slow and +0.030 ns at fast
+  (release 2.0.1).
+* Release 2.0's own layout (commit 1d6e72f) holds +0.033 ns of setup,
+  since its ECO read the port budgets before the extraction; release
+  2.0.1 replaces it with +0.104 ns. The release 2.0 run ran the
+  front-end test by hand in its clone; the 2.0.1 run ran it among the
+  own checks.
 * Release 2.0's top placement keeps each lane spread over about 1.2 mm
   of the south region; three placements that tried to gather them
   (denser, timing-driven, registers fixed) were worse
