@@ -329,7 +329,8 @@ CI (`.ci/run`) runs `make test` only: it built and passed on a clean
 clone of commit 07bf68e with an empty home folder in 667 s on eight
 threads, of 1c9cb77 in 15 minutes beside a release run
 (`runs/release_1_1_rebuild.rst`), of 1d6e72f beside release 2.0's
-run, and of 887ff6b in 555 s beside release 2.0's rebuild. The layouts, the full sign-off, the own checks and the hand-off
+run, of 887ff6b in 555 s beside release 2.0's rebuild, and of 02f5f28
+(release 2.0.1's record) in 593 s. The layouts, the full sign-off, the own checks and the hand-off
 views run in `make signoff` and `make handoff`, or together in
 `scripts/release.sh`, which took 2 hours 39 minutes from a clean
 checkout for release 2.0.1 (`runs/release_2_0_1.rst`, beside a rebuild
