@@ -139,26 +139,32 @@ module ssim_tile_store (
   // Tile ready
   // ============================================================
 
-  // tile_ready is registered, so the beat that may be taken on the current
-  // edge is not yet known. Ready stays high only if the next beat is
-  // acceptable whether or not that transfer happens; a tile switch needs
-  // a credit and a free buffer, where a buffer freed by the read issued
-  // in this cycle already counts as free.
+  // tile_ready is registered, and the loader counts a transfer one cycle
+  // late, through the port registers. The count that the next cycle starts
+  // from is the loader's count plus the transfer on the current edge,
+  // tile_valid && tile_ready, so ready falls only when the next beat would
+  // open a tile and no tile slot is left: with the last beat of a tile owed
+  // it stays high until that beat is taken. A tile switch needs a credit
+  // and a free buffer, where a buffer freed by the read issued in this
+  // cycle already counts as free.
+  logic beat_taken;
   logic at_tile_boundary;
   logic near_tile_boundary;
+  logic boundary_next;
   logic next_tile_buffer;
   logic next_buffer_free;
   logic tile_slot_available;
   logic ready_next;
 
+  assign beat_taken          = tile_valid && tile_ready;
   assign at_tile_boundary    = beat_accepted ? (load_beat == 9'd511) : (load_beat == 9'd0);
   assign near_tile_boundary  = beat_accepted ? (load_beat == 9'd510) : (load_beat == 9'd511);
+  assign boundary_next       = beat_taken ? near_tile_boundary : at_tile_boundary;
   assign next_tile_buffer    = (!beat_accepted && (load_beat == 9'd0)) ? load_buffer : !load_buffer;
   assign next_buffer_free    = !buffer_busy[next_tile_buffer]
                                || (read_tile_end && (read_buffer == next_tile_buffer));
   assign tile_slot_available = (tile_credit != 6'd0) && next_buffer_free;
-  assign ready_next          = tile_slot_available
-                               || !(at_tile_boundary || (tile_ready && near_tile_boundary));
+  assign ready_next          = tile_slot_available || !boundary_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -44,6 +44,7 @@ class Burst:
     stream_runs:  list
     stall_mode:   str
     stall_runs:   list
+    offer_parity: int = 0
     open_at:      int = NEVER
     start_gap:    int = 0
     reset_at:     int = NEVER
@@ -130,7 +131,7 @@ def settings_for(rng, kind, group):
 
 def stream_runs(rng, mode):
     """(idle cycles, beats) pairs covering the 8,192 beats of a burst."""
-    if mode == "steady":
+    if mode in ("steady", "half_rate"):
         return [(0, BEATS)]
     runs = []
     if mode == "tile_pauses":
@@ -175,18 +176,41 @@ def plan(seed, count):
     kinds.insert(reset_position, kinds.pop(following))
     kinds.insert(reset_position, ("range", rng.randint(0, 7)))
 
+    # Half-rate source on burst 1, queued behind burst 0, and on the last
+    # burst, from idle with no burst after it. The reset lies between them.
+    queued_half_rate = 1
+    idle_half_rate = count - 1
+    first_modes = ["steady", "half_rate", "tile_pauses", "gappy"]
+
     stream_modes = ["steady", "tile_pauses", "gappy"]
     stall_modes = ["contention", "single", "long", "mixed"]
     bursts = []
     for index, (kind, group) in enumerate(kinds):
         settings, records = settings_for(rng, kind, group)
-        stream_mode = stream_modes[index % 3] if index < 3 else rng.choice(stream_modes)
+        if index == idle_half_rate:
+            stream_mode = "half_rate"
+        elif index < len(first_modes):
+            stream_mode = first_modes[index]
+        else:
+            stream_mode = rng.choice(stream_modes)
         stall_mode = stall_modes[index % 4] if index < 4 else rng.choice(stall_modes)
         burst = Burst(kind, settings, records, stream_mode, stream_runs(rng, stream_mode),
                       stall_mode, stall_runs(rng, stall_mode))
         if index and rng.random() < 0.6:
             burst.open_at = rng.randint(1, 8000)
         burst.start_gap = rng.choice((0, 0, 1, rng.randint(2, 60)))
+        if stream_mode == "half_rate":
+            burst.offer_parity = rng.randint(0, 1)
+
+        # Burst 1's gap stands for burst 0's transform and readout, while burst
+        # 1's tile 0 waits in a buffer. Its tile 1 loads at half rate in 1,024
+        # cycles, so a gap over about 1,000 cycles leaves tile 0 unread when
+        # beat 1,023 is offered.
+        if index == queued_half_rate:
+            burst.open_at = rng.randint(1, 8000)
+            burst.start_gap = rng.randint(1500, 4000)
+        elif index == idle_half_rate:
+            burst.open_at = NEVER
         if index == reset_position:
             burst.kind = "reset"
             burst.reset_at = rng.randint(100, 7900)
@@ -227,11 +251,14 @@ def write_stimulus(bursts, out):
         runs += burst.stream_runs
         words[22], words[23] = len(runs), len(burst.stall_runs)
         runs += burst.stall_runs
+        words[25] = int(burst.stream_mode == "half_rate")
+        words[26] = burst.offer_parity
 
         # Contention can stall at most every other cycle
+        offers = 2 * BEATS if burst.stream_mode == "half_rate" else BEATS
         idle = sum(pause for pause, _ in burst.stream_runs)
         stalled = sum(hold for _, hold in burst.stall_runs)
-        words[24] = 4 * (BEATS + idle + stalled) + 20000
+        words[24] = 4 * (offers + idle + stalled) + 20000
         descriptors += words
 
     (out / "bursts.hex").write_text("".join(f"{word:08x}\n" for word in descriptors))
@@ -250,8 +277,11 @@ def write_stimulus(bursts, out):
     with open(out / "plan.txt", "w") as summary:
         for index, burst in enumerate(bursts):
             settings = " ".join(f"{name}={getattr(burst.settings, name)}" for name in SETTING_NAMES)
+            stream = burst.stream_mode
+            if stream == "half_rate":
+                stream += f" parity={burst.offer_parity}"
             summary.write(f"burst {index} {burst.kind} group={burst.settings.group} scale={burst.settings.scale} "
-                          f"stream={burst.stream_mode} stall={burst.stall_mode} open_at={burst.open_at} "
+                          f"stream={stream} stall={burst.stall_mode} open_at={burst.open_at} "
                           f"start_gap={burst.start_gap} reset_at={burst.reset_at} {settings}\n")
     return len(runs)
 
@@ -324,7 +354,7 @@ def simulate(rtl, out, bursts, run_words):
     except subprocess.TimeoutExpired:
         return ["TIMEOUT the simulation ran for more than 300 s"]
     (out / "run.log").write_text(run.stdout + run.stderr)
-    problems = [line for line in run.stdout.splitlines() if re.match(r"(ERROR|TIMEOUT|FATAL)", line)]
+    problems = [line for line in run.stdout.splitlines() if re.match(r"(ERROR|TIMEOUT|FATAL|STREAM)", line)]
     if run.returncode:
         problems.append(f"SIMULATION exit status {run.returncode}, see {out / 'run.log'}")
     return problems
@@ -395,6 +425,7 @@ def compare(out, count):
     seen = {}
     finished = set()
     abandoned = set()
+    crossings = []
     end = None
     problems = []
     for line in (out / "trace.txt").read_text().splitlines():
@@ -406,6 +437,9 @@ def compare(out, count):
             finished.add(int(words[1]))
         elif words[0] == "R":
             abandoned.add(int(words[1]))
+        elif words[0] == "H":
+            burst, beat, _, queued, no_credit, other_held = map(int, words[1:])
+            crossings.append((burst, beat, queued, no_credit, other_held))
         elif words[0] == "X":
             problems.append(f"TILE_LAST burst {words[1]}: tile_last_error at cycle {words[3]} with tile_last correct")
         elif words[0] == "T":
@@ -430,7 +464,7 @@ def compare(out, count):
                                            seen.get((burst, lane), []), burst in abandoned)
             problems += found
             checked[lane] += compared
-    return problems, checked, finished - abandoned, abandoned, end or {}
+    return problems, checked, finished - abandoned, abandoned, crossings, end or {}
 
 
 # ------------------------------------------------------------
@@ -463,11 +497,12 @@ def main():
     checked = [0, 0]
     full = set()
     abandoned = set()
+    crossings = []
     end = {}
     if not problems:
         problems += simulate(rtl, out, len(bursts), run_words)
         if (out / "trace.txt").exists():
-            found, checked, full, abandoned, end = compare(out, len(bursts))
+            found, checked, full, abandoned, crossings, end = compare(out, len(bursts))
             problems += found
 
     # Coverage of the run
@@ -482,6 +517,12 @@ def main():
             problems.append("COVERAGE contention or pattern stalls missing")
         if not end.get("read_gaps"):
             problems.append("COVERAGE the tile store never ran out of full buffers during a burst")
+        if not any(beat == BEATS - 1 and not queued and no_credit for _, beat, queued, no_credit, _ in crossings):
+            problems.append("COVERAGE the half-rate source never offered beat 8191 of a burst from idle "
+                            "with no tile credit left")
+        if not any(beat == 2 * TILE_BEATS - 1 and queued and held for _, beat, queued, _, held in crossings):
+            problems.append("COVERAGE the half-rate source never offered beat 1023 of a queued burst "
+                            "with the other buffer holding a tile")
 
     log = out / "problems.txt"
     log.write_text("".join(line + "\n" for line in problems))
@@ -494,7 +535,8 @@ def main():
     print(f"test-frontend: seed {arguments.seed}, {len(bursts)} bursts ({len(full)} checked in full, "
           f"{len(abandoned)} abandoned at core reset), cells checked lane0 {checked[0]} lane1 {checked[1]}, "
           f"stall cycles {end.get('stall', 0)} (contention {end.get('contention', 0)}, pattern {end.get('pattern', 0)}), "
-          f"read gaps {end.get('read_gaps', 0)}, GROUP {' '.join(map(str, groups)) or 'none'}, "
+          f"read gaps {end.get('read_gaps', 0)}, offer wait within a tile {end.get('beat_wait', 0)} "
+          f"and at a tile's first beat {end.get('tile_wait', 0)} cycles, GROUP {' '.join(map(str, groups)) or 'none'}, "
           f"{time.monotonic() - began:.0f} s, {verdict}")
     return 1 if problems else 0
 

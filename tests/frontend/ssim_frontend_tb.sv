@@ -28,6 +28,15 @@ module ssim_frontend_tb;
   localparam int WORD_STALL_FIRST  = 22;
   localparam int WORD_STALL_COUNT  = 23;
   localparam int WORD_CYCLE_LIMIT  = 24;
+  localparam int WORD_HALF_RATE    = 25;
+  localparam int WORD_OFFER_PARITY = 26;
+
+  // Every beat but a tile's first has room in the buffer being loaded, so
+  // tile_ready, one register behind, takes it by a half-rate source's second
+  // offer; 16 cycles leave margin. A tile's first beat may wait for a free
+  // buffer through the gap between bursts and a tile's read, thousands of
+  // cycles, so only the burst's cycle limit holds it.
+  localparam int BEAT_WAIT = 16;
 
   localparam int STATE_WAIT  = 0;
   localparam int STATE_READ  = 1;
@@ -157,6 +166,14 @@ module ssim_frontend_tb;
   int stream_end;
   int stream_idle;
   int stream_beats;
+  bit stream_half_rate;
+  int stream_parity;
+  bit stream_offered;
+  int stream_offered_at;
+  bit stream_late;
+  bit opened_queued [BURSTS];
+  int beat_wait;
+  int tile_wait;
 
   bit pattern_on;
   int pattern_index;
@@ -289,8 +306,17 @@ module ssim_frontend_tb;
 
   task automatic drive_stream();
     logic next_valid;
+    int   waited;
 
     if (tile_valid && tile_ready) begin
+      waited = cycle - stream_offered_at;
+      if (stream_beat % TILE_BEATS == 0) begin
+        tile_wait = (waited > tile_wait) ? waited : tile_wait;
+      end else begin
+        beat_wait = (waited > beat_wait) ? waited : beat_wait;
+      end
+      stream_offered = 1'b0;
+      stream_late    = 1'b0;
       stream_beat++;
       stream_beats--;
       if (stream_beat == BEATS) begin
@@ -299,15 +325,26 @@ module ssim_frontend_tb;
       end
     end
 
-    if (!stream_started && (stream_burst < opened)) begin
-      stream_started = 1'b1;
-      stream_beat    = 0;
-      stream_index   = word(stream_burst, WORD_STREAM_FIRST);
-      stream_end     = stream_index + word(stream_burst, WORD_STREAM_COUNT);
-      stream_idle    = 0;
-      stream_beats   = 0;
+    // Wait of the beat on offer
+    if (stream_offered && !stream_late && (stream_beat % TILE_BEATS != 0)
+        && (cycle - stream_offered_at >= BEAT_WAIT)) begin
+      stream_late = 1'b1;
+      $display("STREAM burst %0d beat %0d offered at cycle %0d not taken within %0d cycles",
+               stream_burst, stream_beat, stream_offered_at, BEAT_WAIT);
     end
 
+    if (!stream_started && (stream_burst < opened)) begin
+      stream_started   = 1'b1;
+      stream_beat      = 0;
+      stream_index     = word(stream_burst, WORD_STREAM_FIRST);
+      stream_end       = stream_index + word(stream_burst, WORD_STREAM_COUNT);
+      stream_idle      = 0;
+      stream_beats     = 0;
+      stream_half_rate = word(stream_burst, WORD_HALF_RATE);
+      stream_parity    = word(stream_burst, WORD_OFFER_PARITY);
+    end
+
+    // A half-rate source offers on the edges of one parity only
     next_valid = 1'b0;
     if (stream_started) begin
       if ((stream_idle == 0) && (stream_beats == 0) && (stream_index < stream_end)) begin
@@ -318,7 +355,20 @@ module ssim_frontend_tb;
       if (stream_idle > 0) begin
         stream_idle--;
       end else if (stream_beats > 0) begin
-        next_valid = 1'b1;
+        next_valid = !stream_half_rate || ((cycle + 1) % 2 == stream_parity);
+      end
+    end
+
+    // First offer of a beat
+    if (next_valid && !stream_offered) begin
+      stream_offered    = 1'b1;
+      stream_offered_at = cycle + 1;
+
+      // Tile slot at a tile's last beat at half rate
+      if (stream_half_rate && (stream_beat % TILE_BEATS == TILE_BEATS - 1)) begin
+        $fwrite(trace, "H %0d %0d %0d %0d %0d %0d\n", stream_burst, stream_beat, stream_offered_at,
+                opened_queued[stream_burst], u_frontend.u_tile_store.tile_credit == 0,
+                u_frontend.u_tile_store.buffer_busy[!u_frontend.u_tile_store.load_buffer]);
       end
     end
 
@@ -339,6 +389,7 @@ module ssim_frontend_tb;
 
   task automatic open_next();
     open_burst <= 1'b1;
+    opened_queued[opened] = (state != STATE_WAIT);
     opened++;
   endtask
 
@@ -355,6 +406,8 @@ module ssim_frontend_tb;
     opened         = read_burst;
     stream_burst   = read_burst;
     stream_started = 1'b0;
+    stream_offered = 1'b0;
+    stream_late    = 1'b0;
     pattern_on     = 1'b0;
     state          = STATE_RESET;
   endtask
@@ -454,12 +507,16 @@ module ssim_frontend_tb;
     read_burst        = 0;
     stream_burst      = 0;
     stream_started    = 1'b0;
+    stream_offered    = 1'b0;
+    stream_late       = 1'b0;
     pattern_on        = 1'b0;
     contention_stalls = 0;
     pattern_stalls    = 0;
     stall_cycles      = 0;
     tile_last_errors  = 0;
     read_gaps         = 0;
+    beat_wait         = 0;
+    tile_wait         = 0;
 
     repeat (4) @(posedge clk_core);
     core_rst_n <= 1'b1;
@@ -489,8 +546,9 @@ module ssim_frontend_tb;
       monitor();
     end
 
-    $fwrite(trace, "END cycles %0d stall %0d contention %0d pattern %0d read_gaps %0d tile_last_errors %0d\n",
+    $fwrite(trace, "END cycles %0d stall %0d contention %0d pattern %0d read_gaps %0d tile_last_errors %0d ",
             cycle, stall_cycles, contention_stalls, pattern_stalls, read_gaps, tile_last_errors);
+    $fwrite(trace, "beat_wait %0d tile_wait %0d\n", beat_wait, tile_wait);
     $fclose(trace);
     $display("FRONTEND SIMULATION DONE %0d cycles", cycle);
     $finish;
