@@ -80,8 +80,9 @@ The reset rules are given below.
   register file keeps its contents.
 * While ``rst_core_n`` or its synchronized copy is active, ``tile_ready``
   and ``echo_valid`` are low.
-* While either reset, or its synchronized copy in the other domain, is
-  active, ``reg_ack`` is low.
+* ``reg_ack`` is low while ``rst_reg_n`` is active, and from the third
+  ``clk_reg`` edge after ``rst_core_n`` is asserted until the port is ready
+  again (section 4.1).
 * Each domain receives a synchronized copy of the other domain's reset.
   The copy is asserted and released on the receiving clock and acts as a
   synchronous clear of that domain's half of the handshake only.
@@ -109,7 +110,8 @@ port is ready from the latest of three edges: the third edge after the
 one on which ``reg_ack`` fell, the fifth edge that samples ``rst_reg_n``
 high (the third under ``test_mode``), and the third ``clk_reg`` edge
 after the second rising ``clk_core`` edge that samples ``rst_core_n``
-high. The latency holds for any phase of the two clocks at the 8.695 ns
+high (under ``test_mode``, the third ``clk_reg`` edge after ``rst_core_n``
+rises). The latency holds for any phase of the two clocks at the 8.695 ns
 ``clk_core`` period, because the core half's round trip of at most four
 ``clk_core`` edges fits in one ``clk_reg`` period. The testbench checks
 it on every transfer. The controller may raise ``reg_req`` in any cycle,
@@ -127,8 +129,15 @@ Case                                            Outcome
 =============================================== ==============================================
 ``rst_reg_n`` asserted before ``reg_ack`` rose  The request is performed or dropped, never
                                                 partly performed. Which one depends on whether
-                                                it had crossed the synchronizer. The
-                                                controller must repeat it after the reset.
+                                                it had crossed the synchronizer. Other
+                                                requests can be repeated after the reset. A
+                                                ``START`` is repeated only if
+                                                ``BURST_COUNT`` plus
+                                                ``STATUS.OUTSTANDING``, read after the
+                                                reset, shows that it was not performed
+                                                (``BURST_COUNT`` read again after
+                                                ``STATUS``, and the pair taken again if it
+                                                moved).
 ``rst_reg_n`` asserted while ``reg_ack`` high   The access was performed. ``reg_ack`` falls.
 ``rst_core_n`` asserted before ``reg_ack`` rose The request is held and performed after the
                                                 core reset ends, on the reset register file.
@@ -147,8 +156,9 @@ Case                                            Outcome
 ----------------
 
 Register addresses are word addresses. Reads of unmapped addresses return
-0 and writes to them are ignored. Unused bits read as 0. All registers
-return to 0 on ``rst_core_n``.
+0 and writes to them are ignored. Writes to registers marked R are
+ignored. Unused bits read as 0. All registers return to 0 on
+``rst_core_n``.
 
 ========= ================== ====== ============================================
 Address   Name               Access Fields
@@ -182,7 +192,9 @@ Address   Name               Access Fields
 draining the pipeline, and 4 transforming and reading out.
 ``STATUS.OUTSTANDING`` counts bursts that have been started and have not
 sent their last echo word (0 to 2). ``BURST_COUNT`` and ``CONTENTION`` are
-32-bit counters that wrap.
+32-bit counters that wrap. ``STATUS``, ``ERRORS``, ``BURST_COUNT`` and
+``CONTENTION`` follow the event behind them within four ``clk_core``
+cycles.
 
 ``CONFIG.BEAM_LAST`` selects how ``echo_last`` frames the echo stream
 (section 5.5). It is 0 after a core reset.
@@ -207,15 +219,21 @@ The settings are copied into the burst's own copy on the rising edge of
 the settings on that same edge is not in the copy and is used from the
 following burst. A register write reaches the settings on the fourth
 rising edge of ``clk_core`` after the ``clk_reg`` edge that samples
-``reg_req`` (two synchronizer stages, then the access cycle). A queued
-burst takes its copy on the third rising edge of ``clk_core`` after the
-previous burst's last echo word is transferred.
+``reg_req`` (two synchronizer stages, then the access cycle). A read
+samples its register in the cycle that ends on that same edge. A burst
+started from idle begins accumulating on the second ``clk_core`` edge
+after its ``START`` reaches the core, before its tiles arrive, so its
+settings must be written before the ``START``. A queued burst takes its
+copy on the third rising edge of ``clk_core`` after the previous burst's
+last echo word is transferred.
 
 A ``START`` write opens the tile port for one more burst. One burst can run
 and one more can be queued: a ``START`` while two bursts are outstanding is
-ignored and sets ``START_OVERRUN``. A queued burst begins accumulating when
-the previous burst has sent its last echo word and the accumulators are
-clear. A ``START`` during the clear after reset is queued in the same way.
+ignored and sets ``START_OVERRUN``. A ``START`` that reaches the core on
+the edge that transfers the running burst's last echo word, or later, is
+accepted. One that reaches it earlier is refused. A queued burst begins
+accumulating when the previous burst has sent its last echo word and the
+accumulators are clear. A ``START`` during the clear after reset is queued in the same way.
 
 5. Data processing
 ==================
@@ -353,12 +371,14 @@ The end of a burst is word 2,047 in both settings. ``STATUS.OUTSTANDING``,
 ---------------
 
 A beat is transferred on a rising edge of ``clk_core`` with ``tile_valid``
-and ``tile_ready`` both high. ``tile_ready`` is high when a started burst
-still needs tiles and one of the two tile buffers is free. Tiles are
-counted by beats: every 512 transferred beats form one tile, whatever
-``tile_last`` says. The tile port accepts the tiles of a queued burst as
-soon as a buffer is free, so the first two tiles of the next burst load
-while the previous burst is transformed and read out.
+and ``tile_ready`` both high. ``tile_ready`` is high while a started burst
+still needs tiles and the next beat has room, in the buffer being loaded
+or, for the first beat of a tile, in a free buffer. The source may lower
+``tile_valid`` or change ``tile_data`` and ``tile_last`` before a beat is
+transferred. Tiles are counted by beats: every 512 transferred beats form
+one tile, whatever ``tile_last`` says. The tile port accepts the tiles of a
+queued burst as soon as a buffer is free, so the first two tiles of the
+next burst load while the previous burst is transformed and read out.
 
 6.2 Echo stream
 ---------------
@@ -393,14 +413,18 @@ first tile beat to last echo word of a burst from idle   13,500      13,417
 
 Two geometry lanes process the two cells of each cycle. The rows of a tile
 are taken in groups of G = 2^min(GROUP, 4) rows. Lane 0 takes the even
-groups and lane 1 the odd groups. Beam b belongs to partition b mod 4. When
-both lanes' cells in one cycle belong to the same partition, the front end
-stalls for one cycle and ``CONTENTION`` counts it. Contention changes
-timing only: the echo words are the same.
+groups and lane 1 the odd groups. In each cycle lane 1's cell lies G rows
+below lane 0's, in the column with the lowest bit inverted. Beam b belongs
+to partition b mod 4. When both lanes' cells in one cycle belong to the
+same partition, the front end stalls for one cycle and ``CONTENTION``
+counts it. Only cells that are accumulated (section 5.2) take part.
+Contention changes timing only: the echo words are the same.
 
 To avoid contention, GROUP is set so that G is the number of rows per
-beam, rounded to a power of two: with ``BEAM_ROW`` = 1024/G and a small
-``BEAM_COL``, the two cells of a cycle lie one beam apart.
+beam, rounded to a power of two: with ``BEAM_ROW`` = 1024/G and
+``BEAM_COL`` = 0, the two cells of a cycle lie one beam apart. In general
+their beam sums differ by 1024 plus or minus ``BEAM_COL``, so a non-zero
+``BEAM_COL`` can put both cells in one beam.
 
 6.5 Clear after reset
 ---------------------
