@@ -55,52 +55,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# ============================================================
-# Global routes
-# ============================================================
-
-# The resizer estimates the nets it edits from their global routes, which
-# global_route takes from the guides stored with every routed net. The
-# incremental route of an earlier round does not store its new routes, so
-# a net that it rerouted keeps guides that miss a moved pin, and the
-# resizer stops on it (RSZ-0074). Such nets lose their guides and wires,
-# are routed globally here, and are routed again in detail with the nets
-# that the repair touches.
+# global_route on a routed database takes each net's global route from
+# the guides stored with it, with the flow's layer settings, and the
+# incremental session below estimates the nets that the repair edits
+# from those routes
 remove_fillers
-
-proc pin_in_guides {box guides} {
-  foreach guide $guides {
-    set rect [$guide getBox]
-    if {[$box xMin] <= [$rect xMax] && [$box xMax] >= [$rect xMin] &&
-        [$box yMin] <= [$rect yMax] && [$box yMax] >= [$rect yMin]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set stale {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set guides [$net getGuides]
-  if {![llength $guides]} continue
-  foreach iterm [$net getITerms] {
-    if {![pin_in_guides [$iterm getBBox] $guides]} {
-      dict set stale [$net getName] $net
-      break
-    }
-  }
-}
-foreach net [dict values $stale] {
-  $net clearGuides
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO nets with stale guides: [dict size $stale]"
-set touched $stale
-
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_COMMON_DIR)/global_route_layers.tcl
 global_route -congestion_iterations 30 -allow_congestion
@@ -172,6 +131,7 @@ if {[llength $changed]} {
     }
   }
 
+  set touched {}
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -185,12 +145,24 @@ if {[llength $changed]} {
       odb::dbWire_destroy $wire
     }
   }
+  puts "ECO nets rerouted: [dict size $touched]"
 }
-puts "ECO nets rerouted: [dict size $touched]"
 
 global_route -end_incremental
 
-if {[dict size $touched]} {
+# The incremental route does not store the routes it made, so the guides
+# of the rerouted nets would still miss the pins of moved cells: the
+# detailed router would route them without a usable guide, and a second
+# round would stop on them (RSZ-0074). Every net's guides are written
+# again from the global router.
+set guide_file $::env(RESULTS_DIR)/6_0_eco.guide
+write_guides $guide_file
+foreach net [$block getNets] {
+  $net clearGuides
+}
+read_guides $guide_file
+
+if {[llength $changed]} {
   set route_args [list -droute_end_iter 64 -verbose 1 \
     -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt]
   detailed_route {*}$route_args
