@@ -120,27 +120,23 @@ stage-final: stage-route
 	           scripts/check_withdrawn.sh $(WORK)'
 
 # ECO on the finished database of the base variant, against sign-off's
-# extraction of it, into the eco variant, which sign-off then reads. A
-# second round repairs the eco variant again against sign-off's extraction
-# of the first round's output: the first round sees its own new and
-# resized nets only as estimates (on release 2.0's top it left one
-# clock-gate enable 0.032 ns short at sign-off, which the second round
-# mended with 4 cells and 7 nets). With nothing under its margins a round
-# passes the database through unchanged.
+# extraction of it, into the eco variant, which sign-off then reads. The
+# first round sees its own new and resized nets only as estimates (on
+# release 2.0's top it left one clock-gate enable 0.032 ns short at
+# sign-off), so a second round in the same session repairs against the
+# flow's extraction of the first round's routing. With nothing under its
+# margins a round leaves the database unchanged.
 stage-eco: stage-final
 	@$(STAGE) $(STAMPS)/eco $(ECO_RESULTS)/6_final.gds $(ECO_KEYS) -- \
-	  bash -c 'for round in 1 2; do \
-	             if [[ $$round == 1 ]]; then from=base; stem=6_0_eco; else from=eco; stem=6_0_eco$$round; fi; \
-	             signoff run signoff/$(LEVEL).toml --only parasitics -D variant=$$from -j 3 \
-	               --out build/so/$(LEVEL)_eco_extract$$round > $(WORK)/eco_extract$$round.log 2>&1 || \
-	               { tail -5 $(WORK)/eco_extract$$round.log; exit 1; }; \
-	             $(ORFS_FINAL) run FLOW_VARIANT=eco ECO_FROM=$$from \
-	               ECO_PARASITICS=$(BUILD)/so/$(LEVEL)_eco_extract$$round/parasitics \
-	               RUN_SCRIPT=$(ROOT)/flow/$(LEVEL)/eco.tcl RUN_LOG_NAME_STEM=$$stem && \
-	             $(ORFS_FINAL) FLOW_VARIANT=eco do-6_report && \
-	             cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
-	             $(ORFS_FINAL) FLOW_VARIANT=eco do-gds || exit 1; \
-	           done && \
+	  bash -c 'signoff run signoff/$(LEVEL).toml --only parasitics -D variant=base -j 3 \
+	             --out build/so/$(LEVEL)_eco_extract > $(WORK)/eco_extract.log 2>&1 || \
+	             { tail -5 $(WORK)/eco_extract.log; exit 1; }; \
+	           $(ORFS_FINAL) run FLOW_VARIANT=eco ECO_FROM=base \
+	             ECO_PARASITICS=$(BUILD)/so/$(LEVEL)_eco_extract/parasitics \
+	             RUN_SCRIPT=$(ROOT)/flow/$(LEVEL)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	           $(ORFS_FINAL) FLOW_VARIANT=eco do-6_report && \
+	           cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
+	           $(ORFS_FINAL) FLOW_VARIANT=eco do-gds && \
 	           $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/common/final_report.tcl RUN_LOG_NAME_STEM=6_final_report && \
 	           scripts/check_withdrawn.sh $(WORK)'
 
