@@ -17,6 +17,13 @@ section 8.2 of ``doc/plan.rst``. It holds four copies of the partition
 tile-store SRAMs in the 500 um south region. It has one supply pair (VDD,
 VSS) and two asynchronous clocks.
 
+Main repairs the tile port after release 2.0.1 (``tile_ready`` is held
+high while a tile's last beat is owed, ``doc/interface.rst`` section
+6.1), with the top laid out again in the same footprint
+(``runs/ssim_top_tile_ready.rst``). Its views are written by ``make
+handoff`` like a release's, and section 12 gives what changes for the
+chip. Main has had no clean-checkout release run yet.
+
 The chip places release 2.0.1 of the block from
 ``build/handoff/ssim_top/`` as ``make handoff`` writes it at commit
 76897fd: ``ssim_top.gds``,
@@ -518,7 +525,40 @@ standard cell of the top lies within 200 um of one. The spare flops take
 ``clk_core`` from the nearest leaf of the tree and are on no scan chain.
 The partition has no spares.
 
-12. Open items
+12. Tile port repair
+====================
+
+Main's top keeps release 2.0's function except at the tile port, and its
+outline, pins and pin order, supply grid, partitions and SRAM places
+(sign-off's ``frozen`` check). Its standard cells were placed and routed
+again, so the chip must take main's views when main is released: scan
+patterns (the chains keep release 2.0's lengths, 1,202, 1,203, 1,203 and
+85, stitched again in the new placement), the antenna figures of the new LEF and the new
+Liberty models. ``tile_valid`` now reaches the ``tile_ready`` register
+through a few gates as well as its port register, so the ``tile_*``
+setup arcs rise.
+
+The latency and port arcs of main's hand-off Liberty (ns), from
+``scripts/liberty_arcs.py`` on the views that ``make handoff`` wrote for
+``runs/ssim_top_tile_ready.rst``, are given in the following table,
+with release 2.0.1's in brackets.
+
+=========================== ============== ============== ==============
+Arc                         slow           typ            fast
+=========================== ============== ============== ==============
+``clk_core`` latency, max   4.327, 4.460   2.728, 2.853   1.844, 1.913
+                            (4.216, 4.329) (2.638, 2.743) (1.771, 1.823)
+``clk_reg`` latency, max    0.684, 0.662   0.434, 0.423   0.295, 0.285
+``tile_*`` setup / hold     -1.056 / 2.926 -0.798 / 1.872 -0.640 / 1.283
+                            (-2.456 /      (-1.562 /      (-1.065 /
+                            2.890)         1.817)         1.219)
+``echo_ready`` setup / hold -0.603 / 2.883 -0.520 / 1.827 -0.460 / 1.270
+``reg_*`` setup / hold      1.308 / 0.171  0.746 / 0.131  0.446 / 0.100
+=========================== ============== ============== ==============
+
+The port budgets of section 6 stand.
+
+13. Open items
 ==============
 
 The following items remain open for the chip.

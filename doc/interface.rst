@@ -393,19 +393,17 @@ any time. No word is lost or repeated.
 
 With the tile source always valid, the echo sink always ready and no lane
 contention (section 6.4), the following bounds hold. The measured column
-gives the ``clk_core`` cycles of the testbench's ``workload`` run on the
-signed-off design (``bench_burst_cycles`` and
-``bench_isolated_burst_cycles`` in ``runs/signoff.csv``, from the sign-off
-runs of ``runs/ssim_part_signoff_pass.rst`` and
-``runs/ssim_top_route_third.rst``). In release 1.1 the run measures both
-with ``BEAM_LAST`` at 0 and at 1, and both settings give the same
-figures (sign-off of ``ssim_top_beam_last``, ``runs/release_1_1.rst``).
+gives the ``clk_core`` cycles of the testbench's ``workload`` run
+(``bench_burst_cycles`` and ``bench_isolated_burst_cycles`` in
+``runs/signoff.csv``), from the sign-off run of ``ssim_top`` in
+``runs/ssim_top_tile_ready.rst``. In release 1.1 the run gave the same
+figures with ``BEAM_LAST`` at 0 and at 1 (``runs/release_1_1.rst``).
 
 ======================================================== =========== ===========
 Measurement                                              Bound       Measured
 ======================================================== =========== ===========
-last echo word of one burst to that of the next burst    13,500      12,908
-first tile beat to last echo word of a burst from idle   13,500      13,417
+last echo word of one burst to that of the next burst    13,500      12,907
+first tile beat to last echo word of a burst from idle   13,500      13,416
 ======================================================== =========== ===========
 
 6.4 Lane grouping and contention

@@ -55,3 +55,6 @@ release_2_0_1,ssim_part,signoff,0.012,0.00,0.028,0,0,341896,76897fd
 release_2_0_1,ssim_top,eco_round1_input,-0.223,,-0.003,,,,76897fd
 release_2_0_1,ssim_top,eco_round2_input,0.028,,0.019,,,,76897fd
 release_2_0_1,ssim_top,signoff,0.104,0.00,0.022,0,0,532844,76897fd
+ssim_top_tile_ready,ssim_top,eco_round1_input,-0.400,,0.026,,,,7260adb
+ssim_top_tile_ready,ssim_top,eco_round2_input,-0.130,,0.024,,,,7260adb
+ssim_top_tile_ready,ssim_top,signoff,0.037,0.00,0.024,0,0,545245,7260adb

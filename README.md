@@ -10,7 +10,7 @@ two levels: `ssim_top` and four copies of the hardened partition
 from the memory release: each channel uses two two-port 256x32 banks
 (`doc/rebank.rst`).
 
-![ssim_top of release 2.0.1 routed, with the partitions merged, 3,340 x 1,842.52 um](runs/ssim_top_release_2_0_1.png)
+![ssim_top of main's tile-port repair routed, with the partitions merged, 3,340 x 1,842.52 um](runs/ssim_top_tile_ready.png)
 
 ## Releases
 
@@ -20,6 +20,22 @@ from the memory release: each channel uses two two-port 256x32 banks
 | 2.0 | 1d6e72f | release 1.1's function with lean geometry lanes, the top re-implemented from synthesis in release 1.1's footprint, with 28 spare-cell clusters | `ssim_part`: SIGNOFF PASS, normal and `--release`. `ssim_top`: not signed off, every check passed but `goals`, where `synth_cells` (25,104 against 18,000) is listed open: SIGNOFF OPEN (normal), SIGNOFF FAIL (`--release`) | `runs/release_2_0.rst` |
 | 1.1 | 07bf68e | release 1.0 with `CONFIG.BEAM_LAST` (echo framing by beam), an ECO on the routed top | SIGNOFF PASS: `ssim_part`, `ssim_top` and `ssim_top_beam_last`, normal and `--release` | `runs/release_1_1.rst`; rebuilt at 254cf32 with the same layouts and figures, `runs/release_1_1_rebuild.rst` |
 | 1.0 | c72f7df | the full design, both levels from RTL | SIGNOFF PASS at both levels | `runs/release_1_0.rst` |
+
+**Main repairs the tile port after release 2.0.1** (commits 716f72b
+and c74af49). In every release up to 2.0.1, `tile_ready` toggled while
+the last beat of a tile was owed and no buffer was free for the next
+tile, so a source that offered a beat on every other `clk_core` edge
+could hang the block; the tile store now keeps `tile_ready` high until
+that beat is taken (`doc/interface.rst` 6.1). The top was laid out again
+from synthesis in release 2.0's footprint, with an ECO stage whose two
+rounds now run in one session, and run through sign-off in the project's
+build at commit 7260adb: every check passed but `goals`, where the
+listed `synth_cells` (24,921) and the standard-cell area (545,245
+against 540,000 um2, not listed) fail, so the top is SIGNOFF FAIL
+(`runs/ssim_top_tile_ready.rst`).
+The partition is unchanged and signed off again (SIGNOFF PASS). This
+state has had no clean-checkout release run, so release 2.0.1 stays the
+last release; its views carry the tile-port fault.
 
 **Release 2.0.1 (commit 76897fd) is the current release.** It is
 release 2.0 with two changes made after release 2.0's run: the top's
@@ -68,9 +84,14 @@ settings (`doc/interface.rst` 4.3 to 5.5). It was made as an ECO on
 release 1.0's signed-off top (`eco/beam_last/`): the patch to the RTL
 and bench is applied to a copy that make synthesizes as the equivalence
 reference, and a script adds 11 cells to the routed database without
-moving any existing cell (`runs/ssim_top_beam_last_eco.rst`). The ECO's
-files (`eco/beam_last/`) and configuration (`signoff/ssim_top_beam_last.toml`)
-stand at the release commit. The partition is the same in all releases.
+moving any existing cell (`runs/ssim_top_beam_last_eco.rst`). Main
+folds the change into `rtl/` and `tb/`, so the ECO's files are outside
+the build and CI: `eco/beam_last/` (patch, ECO and fanout scripts,
+picture script), its configuration `signoff/ssim_top_beam_last.toml`
+and the fanout script's test `tests/test_eco_fanout.py`, as they stood
+at commit 254cf32, where they run (`runs/release_1_1_rebuild.rst`).
+Release 1.1's own commit 07bf68e holds them without the fanout check's
+split into `eco/beam_last/fanout.tcl`. The partition is the same in all releases.
 
 **Release 1.0 is commit c72f7df, and both levels are signed off.** One
 run from a clean checkout (`scripts/release.sh`: `make signoff`,
@@ -141,6 +162,31 @@ locked limits as `ssim_top`, and its own goals on the ECO's size.
 | Flat timing, four-state, floorplan on `beam_last` | pass | setup +0.038 ns, hold +0.025 ns; pass; pass | same |
 | Hand-off views with antenna data | every signal pin | 239 of 239 top pins, 135 of 136 partition pins (`test_mode` unconnected) | `make handoff`, same |
 
+### Main: tile port repair
+
+The sign-off of main's top in the project's build (commit 7260adb,
+`runs/ssim_top_tile_ready.rst`) gave the figures below. The partition
+was signed off again on the same build (SIGNOFF PASS, 29 checks, the
+release 1.0 figures above).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off of `ssim_top` | SIGNOFF PASS | FAIL: 30 checks passed, `goals` fails on `synth_cells` (listed) and `cell_area_um2` (not listed) | sign-off of `ssim_top`, 7260adb |
+| Top setup and hold slack, extracted | at least 0 | +0.037 ns (slow), hold +0.024 ns (slow), +0.026 ns (fast) | same |
+| DRC, LVS, antennas, equivalence, gate simulation, crossings, electrical, clocks, grid, frozen | clean | clean; port-register spread 0.239 ns (limit 0.5), clock-pin slew 108.0 ps (limit 150) | same |
+| Top IR drop | at most 1.0% | 0.117% | same |
+| Cells at synthesis (goal) | at most 18,000 | 24,921: open, listed | same |
+| Standard-cell area (goal) | at most 540,000 um2 | 545,245 um2: fails (release 2.0.1: 532,844) | same |
+| Workload power (goal) | at most 92.81 mW | 88.48 mW | same |
+| Burst bounds | at most 13,500 cycles | 12,907 and 13,416 | bench `workload`, same |
+| Coverage, mutants | sign-off bars | 99.85% and 99.73%; 93.3% all, 85% control | same |
+| Scan flush | every chain | 12 of 12 (top chains 1,202, 1,203, 1,203, 85) | `make own-checks`, same build |
+| Flat timing | at least 0 | setup +0.032 ns, hold +0.019 ns | same |
+| Spare reach and fixing | every cell within 200 um | 28 clusters, farthest 184.8 um; fails on the thinned copy | same |
+| Floorplan, four-state, latency, withdrawn shape, partition hashes | pass | pass | same |
+| Front-end test | pass; fails on a wrong group step and on the tile store of 7a21491 | pass (seed 1, GROUP 0 to 7, 75,587 and 76,042 cells, half-rate source) | same |
+| Hand-off views | built and checked | `make handoff` and `make handoff-faults` passed | same build |
+
 ### Release 2.0.1
 
 The release 2.0.1 run (`runs/release_2_0_1.rst`, commit 76897fd, from a
@@ -204,6 +250,10 @@ table above.
 * Hand-off views of both levels, built by `make handoff` and checked
   against each other (below); `doc/integration.rst` gives the chip
   team's data.
+* The tile port: `tile_ready` stays high while a tile's last beat is
+  owed, so a source that offers on every other cycle is served; the
+  front-end test's half-rate source fails on the previous tile store and
+  passes on main (`runs/ssim_top_tile_ready.rst`).
 * Release 2.0.1: release 2.0's layout with the ECO's port budgets
   read after the extraction (setup +0.104 ns), and the front-end test
   run in the release run itself (`runs/release_2_0_1.rst`); the same
@@ -294,6 +344,7 @@ which the flow takes every macro view.
 | `flow/` | ORFS configurations, SDC by mode, floorplan, pins, power grid, scan and stage hooks |
 | `scripts/` | memory list, table generator, per-unit synthesis counts and hand-off Liberty arcs, flow, floorplan, scan, four-state and flat timing checks, hand-off views and their checks, release run |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `eco/` | release 1.1's ECO (patch, scripts), outside the build and CI; it runs at commit 254cf32 |
 | `doc/` | interface, plan, design review, integration and rebank notes |
 | `runs/` | run table, run records, sign-off figures and layout pictures |
 
@@ -310,13 +361,13 @@ packages).
 | Command | What it does |
 |---|---|
 | `make test` | the CI test command: every `.rst` parsed by docutils, model tests and the antenna script's unit test, the front-end test, bench with coverage and mutants at both levels, update latency, four-state simulation at both levels, partition through placement, top through synthesis, withdrawn-shape check, early sign-off at both levels |
-| `make test-frontend` | the tile store and both geometry lanes, wired as in `ssim_top`, against the model's cells in read order (`tests/frontend/frontend.py`, Icarus, about 20 s); `FRONTEND_SEED=N` picks the seed, `FRONTEND_RTL=DIR` a copy of the RTL |
+| `make test-frontend` | the tile store and both geometry lanes, wired as in `ssim_top`, against the model's cells in read order, with a half-rate tile source on a queued burst and on a burst from idle whose beats must be taken within 16 cycles of their first offer (`tests/frontend/frontend.py`, Icarus, about 16 s); `FRONTEND_SEED=N` picks the seed, `FRONTEND_RTL=DIR` a copy of the RTL |
 | `make signoff` | `make layout` (both levels to GDS, the partition's views, the top's ECO stage), the sign-off command on `ssim_part` and `ssim_top` (`--record`), then the own checks: scan flush, flat timing, floorplan and four-state of the top, scan flush, four-state, update latency and withdrawn shape for the rest, the partition's layout and netlists' SHA-256 against release 1.0's in `runs/layout_hashes.txt`, and (after commit 1d6e72f) the front-end test; reports each step that failed |
 | `make own-checks` | the own checks of `make signoff` alone; the `check-*` targets run one |
 | `make rebuild-release RELEASE=1.1` | `scripts/rebuild_release.sh`: release 1.0, 1.1, 2.0 or 2.0.1 from its release commit in `build/rebuild/RELEASE/tree` with its own build folder, `make layout` there, and its layouts and netlists against `runs/layout_hashes.txt` (9 files for 1.0, 13 for 1.1), `runs/layout_hashes_2_0.txt` (9 for 2.0) or `runs/layout_hashes_2_0_1.txt` (9 for 2.0.1) |
 | `make part-final`, `make part-abstract` | partition to GDS, and its LEF and Liberty from the routed database, one corner a session |
 | `make top-final` | top level to GDS, with the partition's layout merged in (variant `base`) |
-| `make top-eco` | ECO on the routed top in two rounds, each against sign-off's extraction of its input (the routed base, then the first round's output), then GDS again (variant `eco`) |
+| `make top-eco` | ECO on the routed top in two rounds in one session: the first against sign-off's extraction of the routed base, the second against an extraction of the first round's routing made with sign-off's rules, cut resistances and corner scales, then GDS again (variant `eco`) |
 | `make memories` | memory list from the installed kit, without the withdrawn shape |
 | `make handoff` | hand-off views of both levels from the signed-off databases, and their checks |
 | `make handoff-faults` | each hand-off check on a damaged copy of the partition's views (thirteen cases in the release 2.0 run), which must fail |
@@ -354,14 +405,24 @@ limits it: the geometry holds 17,718
 cells and the other units 7,386, so the goal would leave the geometry
 40% below its count, and each lane's three per-cell height products
 are about 2,600 cells. It keeps the top from SIGNOFF PASS
-(`runs/release_2_0_1.rst`). What else remains open or unchecked:
+(`runs/release_2_0_1.rst`; main's top has 24,921). What else remains
+open or unchecked:
 
-* The top's `clk_core` port registers lie within 0.442 ns of their mean
-  at slow, against sign-off's limit of 0.5 ns (0.283 ns with the first
-  2.0 layout's tree of `sg13g2_buf_16`); release 2.0.1 keeps release
-  2.0's tree.
-* The top's hold slack is +0.022 ns at slow and +0.030 ns at fast
-  (release 2.0.1).
+* Main's top misses the standard-cell area goal: 545,245 against
+  540,000 um2, where release 2.0.1 had 532,844. The new placement's lane
+  sums read 0.4 ns worse at sign-off's extraction, and the repairs added
+  about 11,200 um2 of buffers and hold buffers. One layout of the
+  repaired RTL was made; an area recovery inside the ECO saved only 348
+  um2. It is not in `signoff/pending`, and with it main's top is SIGNOFF
+  FAIL (`runs/ssim_top_tile_ready.rst`).
+* Main has had no clean-checkout release run; release 2.0.1's views
+  carry the tile-port fault.
+* Main's ECO stage stops the resizer of its second round on RSZ-0074 and
+  finishes with its own sizing pass, with 47 nets whose global routes
+  miss a pin held out of the repair.
+* Main's top hold slack is +0.024 ns at slow and +0.026 ns at fast, and
+  flat timing's hold +0.019 ns. Its `clk_core` port registers lie within
+  0.239 ns of their mean at slow (limit 0.5 ns; release 2.0.1: 0.442 ns).
 * Release 2.0's own layout (commit 1d6e72f) holds +0.033 ns of setup,
   since its ECO read the port budgets before the extraction; release
   2.0.1 replaces it with +0.104 ns. The release 2.0 run ran the
