@@ -380,8 +380,9 @@ CI (`.ci/run`) runs `make test` only: it built and passed on a clean
 clone of commit 07bf68e with an empty home folder in 667 s on eight
 threads, of 1c9cb77 in 15 minutes beside a release run
 (`runs/release_1_1_rebuild.rst`), of 1d6e72f beside release 2.0's
-run, of 887ff6b in 555 s beside release 2.0's rebuild, and of 02f5f28
-(release 2.0.1's record) in 593 s. The layouts, the full sign-off, the own checks and the hand-off
+run, of 887ff6b in 555 s beside release 2.0's rebuild, of 02f5f28
+(release 2.0.1's record) in 593 s, and of e472225 (the tile-port
+repair's record) in 610 s. The layouts, the full sign-off, the own checks and the hand-off
 views run in `make signoff` and `make handoff`, or together in
 `scripts/release.sh`, which took 2 hours 39 minutes from a clean
 checkout for release 2.0.1 (`runs/release_2_0_1.rst`, beside a rebuild
@@ -414,7 +415,13 @@ open or unchecked:
   about 11,200 um2 of buffers and hold buffers. One layout of the
   repaired RTL was made; an area recovery inside the ECO saved only 348
   um2. It is not in `signoff/pending`, and with it main's top is SIGNOFF
-  FAIL (`runs/ssim_top_tile_ready.rst`).
+  FAIL (`runs/ssim_top_tile_ready.rst`). A probe on the ECO's output
+  (OpenSTA with sign-off's extraction, wires as routed, cells neither
+  legalised nor rerouted, a session script not committed) swapped 1,207
+  of 1,495 `sg13g2_buf_2` to `sg13g2_buf_16` one size down and saved
+  8,109 um2 with setup at +0.030 ns, hold at +0.024 ns and no slew or
+  capacitance violation; a downsizing pass in the ECO is the next
+  attempt.
 * Main has had no clean-checkout release run; release 2.0.1's views
   carry the tile-port fault.
 * Main's ECO stage stops the resizer of its second round on RSZ-0074 and
