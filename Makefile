@@ -65,13 +65,14 @@ SYNTH_KEYS     = $(RTL_FILES) $(CONFIG) flow/common/ihp.mk flow/common/rtl_files
 # A level's clock-tree and routing hooks key their own stages only
 CTS_HOOKS      = $(wildcard flow/$(LEVEL)/cts_post.tcl flow/$(LEVEL)/clock_*.tcl)
 ROUTE_HOOKS    = $(wildcard flow/$(LEVEL)/route_*.tcl)
-FLOORPLAN_KEYS = $(STAMPS)/synth $(filter-out %/eco.tcl $(CTS_HOOKS) $(ROUTE_HOOKS),$(wildcard flow/common/*.tcl flow/$(LEVEL)/*.tcl))
+FLOORPLAN_KEYS = $(STAMPS)/synth $(filter-out %/eco.tcl %/eco_area.tcl %/eco_procs.tcl $(CTS_HOOKS) $(ROUTE_HOOKS),$(wildcard flow/common/*.tcl flow/$(LEVEL)/*.tcl))
 GPL_KEYS       = $(STAMPS)/floorplan scripts/flow_checks.tcl
 PLACE_KEYS     = $(STAMPS)/gpl $($(LEVEL)_CHECK)
 CTS_KEYS       = $(STAMPS)/place $(CTS_HOOKS)
 ROUTE_KEYS     = $(STAMPS)/cts $(ROUTE_HOOKS)
 FINAL_KEYS     = $(STAMPS)/route $(filter-out $(CONFIG),$(FINAL_CONFIG)) $($(LEVEL)_GDS)
-ECO_KEYS       = $(STAMPS)/final flow/$(LEVEL)/eco.tcl signoff/$(LEVEL).toml
+ECO_KEYS       = $(STAMPS)/final flow/$(LEVEL)/eco.tcl flow/$(LEVEL)/eco_procs.tcl signoff/$(LEVEL).toml
+ECO_AREA_KEYS  = $(STAMPS)/eco flow/$(LEVEL)/eco_area.tcl flow/$(LEVEL)/eco_procs.tcl signoff/$(LEVEL).toml
 ECO_RESULTS    = $(WORK)/results/ihp-sg13g2/$(LEVEL)/eco
 
 # Views come from the routed database once the final stage has run
@@ -79,7 +80,7 @@ ABSTRACT_FROM   = $(if $(wildcard $(STAMPS)/final),final,place)
 ABSTRACT_SOURCE = $(if $(wildcard $(STAMPS)/final),6_final,3_place)
 ABSTRACT_KEYS   = $(STAMPS)/$(ABSTRACT_FROM)
 
-.PHONY: stage-synth stage-floorplan stage-gpl stage-place stage-cts stage-route stage-final stage-eco stage-abstract
+.PHONY: stage-synth stage-floorplan stage-gpl stage-place stage-cts stage-route stage-final stage-eco stage-eco-area stage-abstract
 
 # ORFS's own rules compare dates, which a fresh checkout renews: its do-
 # targets run a step without looking at them.
@@ -125,15 +126,40 @@ stage-final: stage-route
 # release 2.0's top it left one clock-gate enable 0.032 ns short at
 # sign-off), so a second round in the same session repairs against the
 # flow's extraction of the first round's routing. With nothing under its
-# margins a round leaves the database unchanged.
+# margins a round leaves the database unchanged. It writes 6_0_eco.odb.
 stage-eco: stage-final
-	@$(STAGE) $(STAMPS)/eco $(ECO_RESULTS)/6_final.gds $(ECO_KEYS) -- \
+	@$(STAGE) $(STAMPS)/eco $(ECO_RESULTS)/6_0_eco.odb $(ECO_KEYS) -- \
 	  bash -c 'signoff run signoff/$(LEVEL).toml --only parasitics -D variant=base -j 3 \
 	             --out build/so/$(LEVEL)_eco_extract > $(WORK)/eco_extract.log 2>&1 || \
 	             { tail -5 $(WORK)/eco_extract.log; exit 1; }; \
 	           $(ORFS_FINAL) run FLOW_VARIANT=eco ECO_FROM=base \
 	             ECO_PARASITICS=$(BUILD)/so/$(LEVEL)_eco_extract/parasitics \
-	             RUN_SCRIPT=$(ROOT)/flow/$(LEVEL)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	             RUN_SCRIPT=$(ROOT)/flow/$(LEVEL)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco'
+
+# Buffer downsizing on the rounds' output, then the restoration of the
+# sizes on paths that its rerouting left short, each step against
+# sign-off's extraction of its input. Sign-off reads a variant's
+# 6_final.odb: the steps' inputs are shown to it as the variants
+# eco_rounds and eco_downsized.
+define eco_extract
+mkdir -p $(ECO_RESULTS)_$(1) && \
+	           ln -sfn ../eco/$(2).odb $(ECO_RESULTS)_$(1)/6_final.odb && \
+	           { signoff run signoff/$(LEVEL).toml --only parasitics -D variant=eco_$(1) -j 3 \
+	               --out build/so/$(LEVEL)_eco_$(1) > $(WORK)/eco_$(1)_extract.log 2>&1 || \
+	             { tail -5 $(WORK)/eco_$(1)_extract.log; exit 1; }; }
+endef
+define eco_area
+$(ORFS_FINAL) run FLOW_VARIANT=eco ECO_AREA_STEP=$(1) \
+	             ECO_PARASITICS=$(BUILD)/so/$(LEVEL)_eco_$(2)/parasitics \
+	             RUN_SCRIPT=$(ROOT)/flow/$(LEVEL)/eco_area.tcl RUN_LOG_NAME_STEM=6_0_eco_$(1)
+endef
+
+stage-eco-area: stage-eco
+	@$(STAGE) $(STAMPS)/eco_area $(ECO_RESULTS)/6_final.gds $(ECO_AREA_KEYS) -- \
+	  bash -c '$(call eco_extract,rounds,6_0_eco) && \
+	           $(call eco_area,downsize,rounds) && \
+	           $(call eco_extract,downsized,6_0_eco_area) && \
+	           $(call eco_area,restore,downsized) && \
 	           $(ORFS_FINAL) FLOW_VARIANT=eco do-6_report && \
 	           cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
 	           $(ORFS_FINAL) FLOW_VARIANT=eco do-gds && \
@@ -194,7 +220,7 @@ endef
 layout:
 	@$(MAKE) part-final
 	@$(MAKE) part-abstract
-	@$(MAKE) top-eco
+	@$(MAKE) top-eco-area
 
 signoff: layout
 	$(call run_steps,$(SIGNOFF_STEPS))
