@@ -168,4 +168,8 @@ if (( missed )); then
     echo "check_handoff_faults: FAIL"
     exit 1
 fi
+# The damaged copies go once every one was caught: left in the build
+# folder, the withdrawn one failed check-withdrawn of a later
+# make own-checks. On a miss they stay for inspection.
+rm -rf "$faults"
 echo "check_handoff_faults: every damaged copy failed its check"

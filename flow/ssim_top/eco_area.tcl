@@ -79,15 +79,82 @@ proc report_paths {label} {
 # Downsizing
 # ============================================================
 
+# Nets whose paths cross a partition's pins: the nets that reach a
+# partition input through combinational cells, and the nets that a
+# partition output reaches through them. The top times those paths with
+# the partition's abstract views, and flat timing reads them otherwise:
+# with their buffers downsized, sign-off of the top passed while flat
+# timing read -0.392 ns on scan_out[7] from u_part3 and -0.045 ns on the
+# core reset to u_part2's read clock gate.
+proc partition_nets {} {
+  set block [ord::get_db_block]
+  set inward {}
+  set outward {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "ssim_part"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {[$iterm isInputSignal]} {
+        lappend inward $net
+      } elseif {[$iterm isOutputSignal]} {
+        lappend outward $net
+      }
+    }
+  }
+  set marked {}
+  # Backward from the partition inputs
+  while {[llength $inward]} {
+    set net [lindex $inward end]
+    set inward [lrange $inward 0 end-1]
+    if {[dict exists $marked [$net getName]]} continue
+    dict set marked [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend inward [$input getNet]
+        }
+      }
+    }
+  }
+  # Forward from the partition outputs
+  set seen {}
+  while {[llength $outward]} {
+    set net [lindex $outward end]
+    set outward [lrange $outward 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    dict set marked [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend outward [$output getNet]
+        }
+      }
+    }
+  }
+  return $marked
+}
+
+
 # The repairs leave buffers larger than their paths need. Each data-path
 # buffer (sg13g2_buf_2 and up, largest first) is swapped one size down
 # and kept only if the worst setup path through its output keeps
 # min_setup ns, the worst hold path through its driver keeps hold_floor
 # ns, and no slew or capacitance limit breaks. Paths through the output
-# are the only ones that slow down; the driver sees less load. Returns
-# the kept swaps as a dict of instance name to original master.
+# are the only ones that slow down; the driver sees less load. Buffers on
+# nets that cross a partition's pins are left as they are. Returns the
+# kept swaps as a dict of instance name to original master.
 proc downsize_buffers {min_setup hold_floor} {
   set block [ord::get_db_block]
+  set crossing [partition_nets]
+  puts "ECO nets crossing a partition's pins, their buffers left as they are: [dict size $crossing]"
   set slews [sta::max_slew_violation_count]
   set caps  [sta::max_capacitance_violation_count]
   set candidates {}
@@ -98,7 +165,9 @@ proc downsize_buffers {min_setup hold_floor} {
     set out [$inst findITerm X]
     set in  [$inst findITerm A]
     if {[$out getNet] eq "NULL" || [$in getNet] eq "NULL" ||
-        [[$out getNet] getSigType] eq "CLOCK"} continue
+        [[$out getNet] getSigType] eq "CLOCK" ||
+        [dict exists $crossing [[$out getNet] getName]] ||
+        [dict exists $crossing [[$in getNet] getName]]} continue
     set in_pin [get_pins -quiet "[$inst getName]/A"]
     if {$in_pin eq "" || [llength [get_property $in_pin clocks]]} continue
     # The driver of the input net
