@@ -20,7 +20,8 @@ VSS) and two asynchronous clocks.
 Main repairs the tile port after release 2.0.1 (``tile_ready`` is held
 high while a tile's last beat is owed, ``doc/interface.rst`` section
 6.1), with the top laid out again in the same footprint
-(``runs/ssim_top_tile_ready.rst``). Its views are written by ``make
+(``runs/ssim_top_tile_ready.rst``) and its buffers downsized by the
+ECO's area stage (``runs/ssim_top_area.rst``). Its views are written by ``make
 handoff`` like a release's, and section 12 gives what changes for the
 chip. Main has had no clean-checkout release run yet.
 
@@ -540,20 +541,20 @@ setup arcs rise.
 
 The latency and port arcs of main's hand-off Liberty (ns), from
 ``scripts/liberty_arcs.py`` on the views that ``make handoff`` wrote for
-``runs/ssim_top_tile_ready.rst``, are given in the following table,
-with release 2.0.1's in brackets.
+``runs/ssim_top_area.rst`` (commit baca3ac), are given in the following
+table, with release 2.0.1's in brackets.
 
 =========================== ============== ============== ==============
 Arc                         slow           typ            fast
 =========================== ============== ============== ==============
-``clk_core`` latency, max   4.327, 4.460   2.728, 2.853   1.844, 1.913
+``clk_core`` latency, max   4.354, 4.483   2.743, 2.867   1.854, 1.922
                             (4.216, 4.329) (2.638, 2.743) (1.771, 1.823)
 ``clk_reg`` latency, max    0.684, 0.662   0.434, 0.423   0.295, 0.285
-``tile_*`` setup / hold     -1.056 / 2.926 -0.798 / 1.872 -0.640 / 1.283
+``tile_*`` setup / hold     -1.054 / 2.930 -0.796 / 1.874 -0.638 / 1.284
                             (-2.456 /      (-1.562 /      (-1.065 /
                             2.890)         1.817)         1.219)
-``echo_ready`` setup / hold -0.603 / 2.883 -0.520 / 1.827 -0.460 / 1.270
-``reg_*`` setup / hold      1.308 / 0.171  0.746 / 0.131  0.446 / 0.100
+``echo_ready`` setup / hold -0.622 / 2.877 -0.533 / 1.823 -0.470 / 1.268
+``reg_*`` setup / hold      1.304 / 0.174  0.744 / 0.133  0.445 / 0.101
 =========================== ============== ============== ==============
 
 The port budgets of section 6 stand.

@@ -58,3 +58,6 @@ release_2_0_1,ssim_top,signoff,0.104,0.00,0.022,0,0,532844,76897fd
 ssim_top_tile_ready,ssim_top,eco_round1_input,-0.400,,0.026,,,,7260adb
 ssim_top_tile_ready,ssim_top,eco_round2_input,-0.130,,0.024,,,,7260adb
 ssim_top_tile_ready,ssim_top,signoff,0.037,0.00,0.024,0,0,545245,7260adb
+ssim_top_area,ssim_top,downsize_input,0.037,,0.024,,,,baca3ac
+ssim_top_area,ssim_top,restore_input,-0.032,,0.028,,,,baca3ac
+ssim_top_area,ssim_top,signoff,0.031,0.00,0.028,0,0,538733,baca3ac

@@ -15,19 +15,19 @@ ssim_part,timed_endpoints,7508
 ssim_part,wire_length_um,1.12836e+06
 ssim_top,bench_burst_cycles,12907
 ssim_top,bench_isolated_burst_cycles,13416
-ssim_top,cell_area_um2,545245
+ssim_top,cell_area_um2,538733
 ssim_top,core_area_um2,5.93676e+06
 ssim_top,die_area_um2,6.15402e+06
 ssim_top,excepted_endpoints,8812
 ssim_top,exceptions,16
-ssim_top,hold_slack_ns,0.023818
+ssim_top,hold_slack_ns,0.028067
 ssim_top,max_delays_ns,48.695
 ssim_top,period_ns,8.695
-ssim_top,power_mw,88.484
-ssim_top,setup_slack_ns,0.036941
+ssim_top,power_mw,88.3272
+ssim_top,setup_slack_ns,0.031497
 ssim_top,synth_cells,24921
 ssim_top,timed_endpoints,23193
-ssim_top,wire_length_um,2.6439e+06
+ssim_top,wire_length_um,2.64523e+06
 ssim_top_beam_last,bench_burst_cycles,12908
 ssim_top_beam_last,bench_isolated_burst_cycles,13417
 ssim_top_beam_last,cell_area_um2,642448

@@ -230,7 +230,8 @@ Not covered
   committed) swapped 1,207 of 1,495 ``sg13g2_buf_2`` to ``sg13g2_buf_16``
   one size down, keeping setup at or above +0.030 ns, hold at +0.024 ns
   and no slew or capacitance violation, and saved 8,109 um2 in 601 s. It
-  was not made part of the ECO in this session.
+  was not made part of the ECO in this session; the ECO's area stage of
+  ``runs/ssim_top_area.rst`` follows from it.
 * ``ssim_top`` is not signed off: ``synth_cells`` stays open as listed,
   and ``cell_area_um2`` (545,245 against 540,000 um2) fails and is not
   listed, since only one layout of the repaired RTL was made.

@@ -10,7 +10,7 @@ two levels: `ssim_top` and four copies of the hardened partition
 from the memory release: each channel uses two two-port 256x32 banks
 (`doc/rebank.rst`).
 
-![ssim_top of main's tile-port repair routed, with the partitions merged, 3,340 x 1,842.52 um](runs/ssim_top_tile_ready.png)
+![ssim_top of main routed, after the tile-port repair and the buffer downsizing, with the partitions merged, 3,340 x 1,842.52 um](runs/ssim_top_area.png)
 
 ## Releases
 
@@ -27,15 +27,24 @@ the last beat of a tile was owed and no buffer was free for the next
 tile, so a source that offered a beat on every other `clk_core` edge
 could hang the block; the tile store now keeps `tile_ready` high until
 that beat is taken (`doc/interface.rst` 6.1). The top was laid out again
-from synthesis in release 2.0's footprint, with an ECO stage whose two
-rounds now run in one session, and run through sign-off in the project's
-build at commit 7260adb: every check passed but `goals`, where the
-listed `synth_cells` (24,921) and the standard-cell area (545,245
-against 540,000 um2, not listed) fail, so the top is SIGNOFF FAIL
-(`runs/ssim_top_tile_ready.rst`).
-The partition is unchanged and signed off again (SIGNOFF PASS). This
-state has had no clean-checkout release run, so release 2.0.1 stays the
-last release; its views carry the tile-port fault.
+from synthesis in release 2.0's footprint (`runs/ssim_top_tile_ready.rst`,
+commit 7260adb), where its standard-cell area came out at 545,245 um2
+against the goal of 540,000. The ECO now ends with a stage of its own
+(`make top-eco-area`, commit baca3ac) that downsizes buffers and then
+restores sizes on paths that its rerouting left short, each step against
+sign-off's extraction of its input (`runs/ssim_top_area.rst`). Run
+through sign-off in the project's build at baca3ac, the top passed
+every check but `goals`, where only the listed `synth_cells` (24,921)
+is open: it is SIGNOFF OPEN, as release
+2.0.1 was, with its standard-cell area at 538,733 um2 (goal 540,000) and
+setup at +0.031 ns. Flat timing and the own checks pass; `make
+own-checks` itself stopped on `check-withdrawn`, which found the damaged
+copy that an earlier `make handoff-faults` had left in `build/`, and
+passed once that run removed its copies, as it now does.
+The partition is unchanged and was signed off on the same build at
+7260adb (SIGNOFF PASS). This state has had no clean-checkout release
+run, so release 2.0.1 stays the last release; its views carry the
+tile-port fault.
 
 **Release 2.0.1 (commit 76897fd) is the current release.** It is
 release 2.0 with two changes made after release 2.0's run: the top's
@@ -162,30 +171,30 @@ locked limits as `ssim_top`, and its own goals on the ECO's size.
 | Flat timing, four-state, floorplan on `beam_last` | pass | setup +0.038 ns, hold +0.025 ns; pass; pass | same |
 | Hand-off views with antenna data | every signal pin | 239 of 239 top pins, 135 of 136 partition pins (`test_mode` unconnected) | `make handoff`, same |
 
-### Main: tile port repair
+### Main: tile port repair and buffer downsizing
 
-The sign-off of main's top in the project's build (commit 7260adb,
-`runs/ssim_top_tile_ready.rst`) gave the figures below. The partition
-was signed off again on the same build (SIGNOFF PASS, 29 checks, the
+The sign-off of main's top in the project's build (commit baca3ac,
+`runs/ssim_top_area.rst`) gave the figures below. The partition was
+signed off on the same build at 7260adb (SIGNOFF PASS, 29 checks, the
 release 1.0 figures above).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off of `ssim_top` | SIGNOFF PASS | FAIL: 30 checks passed, `goals` fails on `synth_cells` (listed) and `cell_area_um2` (not listed) | sign-off of `ssim_top`, 7260adb |
-| Top setup and hold slack, extracted | at least 0 | +0.037 ns (slow), hold +0.024 ns (slow), +0.026 ns (fast) | same |
-| DRC, LVS, antennas, equivalence, gate simulation, crossings, electrical, clocks, grid, frozen | clean | clean; port-register spread 0.239 ns (limit 0.5), clock-pin slew 108.0 ps (limit 150) | same |
-| Top IR drop | at most 1.0% | 0.117% | same |
+| Sign-off of `ssim_top` | SIGNOFF PASS | OPEN: 30 checks passed, `goals` open on `synth_cells` only (listed) | sign-off of `ssim_top`, baca3ac |
+| Top setup and hold slack, extracted | at least 0 | +0.031 ns (slow), hold +0.032 ns (slow), +0.028 ns (fast) | same |
+| DRC, LVS, antennas, equivalence, gate simulation, crossings, electrical, clocks, grid, frozen | clean | clean; port-register spread 0.244 ns (limit 0.5), clock-pin slew 107.6 ps (limit 150) | same |
+| Top IR drop | at most 1.0% | 0.124% | same |
 | Cells at synthesis (goal) | at most 18,000 | 24,921: open, listed | same |
-| Standard-cell area (goal) | at most 540,000 um2 | 545,245 um2: fails (release 2.0.1: 532,844) | same |
-| Workload power (goal) | at most 92.81 mW | 88.48 mW | same |
+| Standard-cell area (goal) | at most 540,000 um2 | 538,733 um2 (7260adb: 545,245; release 2.0.1: 532,844) | same |
+| Workload power (goal) | at most 92.81 mW | 88.33 mW | same |
 | Burst bounds | at most 13,500 cycles | 12,907 and 13,416 | bench `workload`, same |
 | Coverage, mutants | sign-off bars | 99.85% and 99.73%; 93.3% all, 85% control | same |
 | Scan flush | every chain | 12 of 12 (top chains 1,202, 1,203, 1,203, 85) | `make own-checks`, same build |
-| Flat timing | at least 0 | setup +0.032 ns, hold +0.019 ns | same |
+| Flat timing | at least 0 | setup +0.031 ns, hold +0.026 ns (d87b258, with buffers across the partitions' pins downsized: FAIL, -0.392 ns) | same |
 | Spare reach and fixing | every cell within 200 um | 28 clusters, farthest 184.8 um; fails on the thinned copy | same |
-| Floorplan, four-state, latency, withdrawn shape, partition hashes | pass | pass | same |
+| Floorplan, four-state, latency, withdrawn shape, partition hashes | pass | pass (`check-withdrawn` passed once `make handoff-faults` had removed its damaged copies) | same |
 | Front-end test | pass; fails on a wrong group step and on the tile store of 7a21491 | pass (seed 1, GROUP 0 to 7, 75,587 and 76,042 cells, half-rate source) | same |
-| Hand-off views | built and checked | `make handoff` and `make handoff-faults` passed | same build |
+| Hand-off views | built and checked | `make handoff` and `make handoff-faults` (13 damaged copies) passed | same build |
 
 ### Release 2.0.1
 
@@ -254,6 +263,10 @@ table above.
   owed, so a source that offers on every other cycle is served; the
   front-end test's half-rate source fails on the previous tile store and
   passes on main (`runs/ssim_top_tile_ready.rst`).
+* Main's top meets the standard-cell area goal again, 538,733 um2
+  against 540,000, through the ECO's area stage (`make top-eco-area`),
+  with setup at +0.031 ns and flat timing passing
+  (`runs/ssim_top_area.rst`, commit baca3ac).
 * Release 2.0.1: release 2.0's layout with the ECO's port budgets
   read after the extraction (setup +0.104 ns), and the front-end test
   run in the release run itself (`runs/release_2_0_1.rst`); the same
@@ -367,7 +380,8 @@ packages).
 | `make rebuild-release RELEASE=1.1` | `scripts/rebuild_release.sh`: release 1.0, 1.1, 2.0 or 2.0.1 from its release commit in `build/rebuild/RELEASE/tree` with its own build folder, `make layout` there, and its layouts and netlists against `runs/layout_hashes.txt` (9 files for 1.0, 13 for 1.1), `runs/layout_hashes_2_0.txt` (9 for 2.0) or `runs/layout_hashes_2_0_1.txt` (9 for 2.0.1) |
 | `make part-final`, `make part-abstract` | partition to GDS, and its LEF and Liberty from the routed database, one corner a session |
 | `make top-final` | top level to GDS, with the partition's layout merged in (variant `base`) |
-| `make top-eco` | ECO on the routed top in two rounds in one session: the first against sign-off's extraction of the routed base, the second against an extraction of the first round's routing made with sign-off's rules, cut resistances and corner scales, then GDS again (variant `eco`) |
+| `make top-eco` | ECO on the routed top in two rounds in one session: the first against sign-off's extraction of the routed base, the second against an extraction of the first round's routing made with sign-off's rules, cut resistances and corner scales (`flow/ssim_top/eco.tcl`, writes `6_0_eco.odb` of variant `eco`) |
+| `make top-eco-area` | after `make top-eco`: buffer downsizing, then restoration of sizes on paths that its rerouting left short, each in a session of its own against sign-off's extraction of its input (`flow/ssim_top/eco_area.tcl`), then GDS again (variant `eco`, which sign-off reads) |
 | `make memories` | memory list from the installed kit, without the withdrawn shape |
 | `make handoff` | hand-off views of both levels from the signed-off databases, and their checks |
 | `make handoff-faults` | each hand-off check on a damaged copy of the partition's views (thirteen cases in the release 2.0 run), which must fail |
@@ -382,7 +396,8 @@ threads, of 1c9cb77 in 15 minutes beside a release run
 (`runs/release_1_1_rebuild.rst`), of 1d6e72f beside release 2.0's
 run, of 887ff6b in 555 s beside release 2.0's rebuild, of 02f5f28
 (release 2.0.1's record) in 593 s, and of e472225 (the tile-port
-repair's record) in 610 s. The layouts, the full sign-off, the own checks and the hand-off
+repair's record) in 610 s, and of baca3ac (the ECO's area stage) in
+567 s. The layouts, the full sign-off, the own checks and the hand-off
 views run in `make signoff` and `make handoff`, or together in
 `scripts/release.sh`, which took 2 hours 39 minutes from a clean
 checkout for release 2.0.1 (`runs/release_2_0_1.rst`, beside a rebuild
@@ -409,27 +424,28 @@ are about 2,600 cells. It keeps the top from SIGNOFF PASS
 (`runs/release_2_0_1.rst`; main's top has 24,921). What else remains
 open or unchecked:
 
-* Main's top misses the standard-cell area goal: 545,245 against
-  540,000 um2, where release 2.0.1 had 532,844. The new placement's lane
-  sums read 0.4 ns worse at sign-off's extraction, and the repairs added
-  about 11,200 um2 of buffers and hold buffers. One layout of the
-  repaired RTL was made; an area recovery inside the ECO saved only 348
-  um2. It is not in `signoff/pending`, and with it main's top is SIGNOFF
-  FAIL (`runs/ssim_top_tile_ready.rst`). A probe on the ECO's output
-  (OpenSTA with sign-off's extraction, wires as routed, cells neither
-  legalised nor rerouted, a session script not committed) swapped 1,207
-  of 1,495 `sg13g2_buf_2` to `sg13g2_buf_16` one size down and saved
-  8,109 um2 with setup at +0.030 ns, hold at +0.024 ns and no slew or
-  capacitance violation; a downsizing pass in the ECO is the next
-  attempt.
+* Main's top is SIGNOFF OPEN on the listed `synth_cells` only; its
+  area stage left 1,267 um2 below the area goal
+  (`runs/ssim_top_area.rst`).
 * Main has had no clean-checkout release run; release 2.0.1's views
   carry the tile-port fault.
 * Main's ECO stage stops the resizer of its second round on RSZ-0074 and
   finishes with its own sizing pass, with 47 nets whose global routes
   miss a pin held out of the repair.
-* Main's top hold slack is +0.024 ns at slow and +0.026 ns at fast, and
-  flat timing's hold +0.019 ns. Its `clk_core` port registers lie within
-  0.239 ns of their mean at slow (limit 0.5 ns; release 2.0.1: 0.442 ns).
+* Main's downsizing judges each buffer before its nets are routed again,
+  and the rerouting moved slack by up to 0.1 ns; the restoration reads
+  sign-off's extraction once, and what it routes again is first judged
+  by sign-off. Buffers on nets that cross a partition's pins keep their
+  sizes, since the top times those paths with the partition's abstract
+  views, which on d87b258's layout read them up to 0.45 ns better than
+  flat timing (`runs/ssim_top_area.rst`).
+* After the flow's own extraction in a session, the detailed router can
+  stop on DRT-1010 (non-orthogonal wire) where it routes near the
+  extracted wires; `eco.tcl`'s second round routes its few nets after
+  such an extraction, and routed 23 nets without it here.
+* Main's top hold slack is +0.032 ns at slow and +0.028 ns at fast, and
+  flat timing's hold +0.026 ns. Its `clk_core` port registers lie within
+  0.244 ns of their mean at slow (limit 0.5 ns; release 2.0.1: 0.442 ns).
 * Release 2.0's own layout (commit 1d6e72f) holds +0.033 ns of setup,
   since its ECO read the port budgets before the extraction; release
   2.0.1 replaces it with +0.104 ns. The release 2.0 run ran the
