@@ -396,8 +396,8 @@ threads, of 1c9cb77 in 15 minutes beside a release run
 (`runs/release_1_1_rebuild.rst`), of 1d6e72f beside release 2.0's
 run, of 887ff6b in 555 s beside release 2.0's rebuild, of 02f5f28
 (release 2.0.1's record) in 593 s, and of e472225 (the tile-port
-repair's record) in 610 s, and of baca3ac (the ECO's area stage) in
-567 s. The layouts, the full sign-off, the own checks and the hand-off
+repair's record) in 610 s, of baca3ac (the ECO's area stage) in
+567 s, and of 59b81c3 (its record) in 494 s. The layouts, the full sign-off, the own checks and the hand-off
 views run in `make signoff` and `make handoff`, or together in
 `scripts/release.sh`, which took 2 hours 39 minutes from a clean
 checkout for release 2.0.1 (`runs/release_2_0_1.rst`, beside a rebuild
